@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below came
+with a failing case worked through the plan. R1 to R14 are the first
+review. S1 to S6 are a second review of the plan, also by reading only;
+each case was checked against the design as it stands and is entered here
+where it held.
+
+Tests are bench runs of ``tb/rustaq_rc_tb.sv`` (named ``+test=NAME``) on
+the case files in ``tests/cases``, unless a run record is named. The
+status column says whether the covering test has landed and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bits beat after a long idle is lost, because its register sits
+       behind the rate controller's clock gate, which closed at the end
+       of the frame.
+     - high
+     - Port registers, the feedback queue, the gate enable flip-flops and
+       the crossing receivers run on the ungated root. Units wake from
+       registered valids, one cycle late on the first beat.
+     - ``idle_wake``: gaps of 2,000 cycles with a bits beat before the
+       next frame, decisions checked exactly
+   * - R2
+     - With a toggle crossing, a ring reset alone reloads the main
+       configuration or not, depending on the parity of earlier writes.
+     - high
+     - Four-phase request and acknowledge, idle after reset on both
+       sides; whole-image transfers; a cut transfer is dropped whole.
+     - ``reset_main``, ``reset_ring``: each reset alone in mid-traffic,
+       after odd and even write counts, with a beat and a frame in the
+       first cycle after the reset
+   * - R3
+     - The overshoot flag of the respin had no metal-only path across
+       the clock crossing.
+     - high
+     - The overshoot event crosses as its own level and is counted in
+       ``OVERSHOOT_COUNT`` in the ring domain; the ring region has spare
+       groups on ``ring_clk``; ``STATUS`` bit 1 is reserved.
+     - respin trial on the placed base database: not run yet
+   * - R4
+     - At a slice switch the next session's first two blocks took the
+       previous session's QP.
+     - high
+     - A base QP for each session; each block's QP comes from its own
+       session's entry.
+     - ``slice_switch``
+   * - R5
+     - A registered ready on an output stream repeats a beat under
+       back-pressure.
+     - high
+     - The ready pin drives the output register's load enable directly.
+     - ``backpressure``: ready patterns 1,1,0,1,1 and long stalls on both
+       output streams, every word exactly once
+   * - R6
+     - The first outline (180 x 112 um) had room for a fraction of the
+       registers.
+     - high
+     - The core is sized from the trial synthesis with scan flip-flops,
+       at 54% utilization and 1.6:1.
+     - trial synthesis run record; CI floorplan check
+   * - R7
+     - A group (A, A, B, B) allocated four palette entries, not two.
+     - medium
+     - Six in-group comparisons before the update loop; the first
+       occurrence allocates.
+     - ``palette``; model test of (A, A, B, B)
+   * - R8
+     - Bits beats collide with single-port, unmasked row-statistics banks
+       and with the fullness update.
+     - medium
+     - 16-entry queue, fixed bank order with forwarding, correction and
+       block estimate in one adder, sticky error on overflow.
+     - ``feedback_burst``
+   * - R9
+     - Stages planned to 27 levels land near 1,080 ps at SS.
+     - medium
+     - Stages planned to about 18 RVT levels, XOR and adder networks to
+       about 12.
+     - trial placement run record
+   * - R10
+     - A 30 um spare grid leaves square centres and macro channels beyond
+       25 um.
+     - medium
+     - Grid of at most 25 um, Manhattan, plus a group in every macro
+       channel.
+     - spare-cell script on the placed design: not landed yet
+   * - R11
+     - The base never reads the equal output, so synthesis removes it,
+       and the respin would need about 25 cells.
+     - medium
+     - Equal feeds ``TIE_COUNT``; the color count is registered and in the
+       decision word; 100 ps of slack on the mode select.
+     - ``palette`` (ties counted); respin trial: not run yet
+   * - R12
+     - The latency table left out the wrapper registers; with the FIFO
+       in the path the decision came at cycle 32.
+     - low
+     - Every register counted; decision FIFO bypass when empty.
+     - ``workload``: ``bench_decision_latency_cycles`` goal
+   * - R13
+     - The ring budget pattern also matched ``ring_clk`` and
+       ``ring_rst_n``.
+     - low
+     - The budget names ``ring_in_*`` and ``ring_out_*``.
+     - sdc check of the first full sign-off run: not run yet
+   * - R14
+     - ``cells = 100000`` lets the netlist reach 150,000 cells.
+     - low
+     - None: the size is an estimate and the limit only a ceiling;
+       ``NUM_QP`` sets the size.
+     - trial synthesis count in the run table
+   * - S1
+     - A block's QP depended on gaps in the pixel stream: with six idle
+       beats the lanes of block n+1 straddled block n's QP write.
+     - high
+     - Each block takes its QP once; block k's update is held back until
+       block k+1 has taken its QP, so block k always rests on the state
+       after block k-2.
+     - ``idle_wake`` and ``slice_switch`` with gaps, QP checked exactly
+   * - S2
+     - A main reset during idle never reached the gated units, which kept
+       their old state.
+     - high
+     - Every unit gate is held open during a main reset and for 16 cycles
+       after.
+     - ``reset_main`` in idle after traffic, then decisions from a fresh
+       start
+   * - S3
+     - A four-cycle main reset could hide the image request from the ring
+       side and take an old acknowledge as its answer, so the ports never
+       opened.
+     - high
+     - After a main reset the request stays low until the acknowledge is
+       seen low and 48 cycles have passed.
+     - ``reset_main`` with a four-cycle pulse during a transfer
+   * - S4
+     - A reset of either domain alone made a false overshoot event after
+       an odd number of overshoots.
+     - medium
+     - The event is a level held 32 cycles; the ring side's edge detector
+       leaves reset as if the level were high.
+     - ``reset_main``, ``reset_ring``: ``OVERSHOOT_COUNT`` after each reset
+   * - S5
+     - One beat per session and row does not bound a burst, so 40 beats
+       on consecutive cycles overflow the queue.
+     - medium
+     - The interface bounds the coder to 16 beats in any 256 cycles,
+       which the queue always absorbs.
+     - ``feedback_burst`` (16 beats on consecutive cycles)
+   * - S6
+     - A new session's first frame was steered by uninitialized or
+       stale row statistics.
+     - medium
+     - A first-frame state per session, set by a restart, in which the
+       row offset is 0.
+     - ``workload`` (a session over two frames), ``ring_regs``
+       (``SESSION_RESTART``)
