@@ -85,7 +85,10 @@ candidates around it:
 
     q_j = clamp(qp_block + j - floor((NUM_QP - 1) / 2), 0, 51), j = 0 to NUM_QP - 1.
 
-``NUM_QP`` is 4, so the candidates are ``qp_block`` - 1 to ``qp_block`` + 2.
+``NUM_QP`` is 3, so the candidates are ``qp_block`` - 1 to ``qp_block`` + 1.
+Four were planned. The trial synthesis at four gave about 92,000 cells and
+99,700 placed instances, against about 50,000 planned, and three is the
+allowed value nearest to that size (see the trial synthesis run record).
 
 Level estimators
 ~~~~~~~~~~~~~~~~

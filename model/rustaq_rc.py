@@ -3,7 +3,7 @@
 from collections import deque
 from dataclasses import dataclass, field
 
-NUM_QP = 4
+NUM_QP = 3
 QP_LIMIT = 51
 BLOCK_BEATS = 16
 ROW_WORDS = 360

@@ -1,7 +1,7 @@
 // One coefficient lane: the magnitude is normalized once and each candidate QP's estimator gives its class
 
 module rc_level_lane #(
-  parameter int NUM_QP = 4
+  parameter int NUM_QP = 3
 ) (
   input  logic                     clk,
   input  logic [12:0]              magnitude,

@@ -10,7 +10,7 @@
 module rc_levels
   import rc_pkg::*;
 #(
-  parameter int NUM_QP = 4
+  parameter int NUM_QP = 3
 ) (
   input  logic                                    clk,
   input  logic                                    reset,

@@ -3,7 +3,7 @@
 module rustaq_rc
   import rc_pkg::*;
 #(
-  parameter int NUM_QP = 4
+  parameter int NUM_QP = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@ module rustaq_rc_tb;
 
   localparam int MAX_CONFIG = 512;
   localparam int MAX_BEATS = 32768;
-  localparam int MAX_PREV = 32768;
+  localparam int MAX_PREV = 65536;
   localparam int MAX_FEEDBACK = 2048;
   localparam int MAX_GAPS = 1024;
   localparam int MAX_BLOCKS = 2048;
@@ -21,6 +21,9 @@ module rustaq_rc_tb;
   localparam int STATUS_RING_CYCLES = 48;
   localparam int FEEDBACK_DRAIN_CYCLES = 48;
   localparam int IDLE_CYCLES = 2048;
+  localparam logic [1:0] FEEDBACK_DRAINED = 2'd0;
+  localparam logic [1:0] FEEDBACK_BURST = 2'd1;
+  localparam logic [1:0] FEEDBACK_TIMED = 2'd2;
   localparam real RING_HALF_NS = 4.0;
   localparam real RING_PHASE_NS = 3.1;
 
@@ -153,6 +156,7 @@ module rustaq_rc_tb;
   int latency_max = 0;
   longint first_beat_cycle [0:MAX_BLOCKS-1];
   longint last_beat_cycle [0:MAX_BLOCKS-1];
+  longint decision_cycle [0:MAX_BLOCKS-1];
   bit span_open = 1'b0;
   longint span_idle_cycles = 0;
   logic [23:0] slice_sum [SESSIONS];
@@ -493,6 +497,8 @@ module rustaq_rc_tb;
       fail($sformatf("decision %0d at cycle %0d left before its block's last beat was taken", index, cycle));
     end
 
+    decision_cycle[index] = cycle;
+
     if (dec_data[23]) begin
       ties_since_main_reset = ties_since_main_reset + 1;
     end
@@ -717,7 +723,11 @@ module rustaq_rc_tb;
                        block_count));
         return 1'b0;
       end
-      if (!case_feedback[i][48]) begin
+      if (case_feedback[i][49:48] == FEEDBACK_TIMED && case_feedback[i][47:32] == 16'd0) begin
+        fail($sformatf("case %s feedback line %0d is timed from a decision before block 0", name, i));
+        return 1'b0;
+      end
+      if (case_feedback[i][49:48] == FEEDBACK_DRAINED) begin
         drained_feedback[case_feedback[i][47:32]] = 1'b1;
       end
     end
@@ -805,9 +815,9 @@ module rustaq_rc_tb;
     end
   endtask
 
-  task automatic queue_feedback(input int block, input bit mode);
+  task automatic queue_feedback(input int block, input logic [1:0] mode);
     for (int i = 0; i < feedback_count; i++) begin
-      if (int'(case_feedback[i][47:32]) == block && case_feedback[i][48] == mode) begin
+      if (int'(case_feedback[i][47:32]) == block && case_feedback[i][49:48] == mode) begin
         feedback_queue.push_back(case_feedback[i][31:0]);
       end
     end
@@ -831,13 +841,13 @@ module rustaq_rc_tb;
       if (drained_feedback[block]) begin
         pix_valid = 1'b0;
         wait_decisions(block);
-        queue_feedback(block, 1'b0);
+        queue_feedback(block, FEEDBACK_DRAINED);
         while (feedback_queue.size() > 0 && !traffic_abort) begin
           @(negedge clk);
         end
         repeat (FEEDBACK_DRAIN_CYCLES) @(negedge clk);
       end
-      queue_feedback(block, 1'b1);
+      queue_feedback(block, FEEDBACK_BURST);
 
       for (int beat = 0; beat < 16 && !traffic_abort; beat++) begin
         pix_valid = 1'b1;
@@ -846,6 +856,22 @@ module rustaq_rc_tb;
       end
     end
     pix_valid = 1'b0;
+  endtask
+
+  // A timed beat goes out a set number of cycles after the decision of the block before its own has left
+  task automatic send_timed_feedback();
+    int block;
+    longint due;
+    for (int i = 0; i < feedback_count && !traffic_abort; i++) begin
+      if (case_feedback[i][49:48] != FEEDBACK_TIMED) continue;
+      block = int'(case_feedback[i][47:32]);
+      wait_decisions(block);
+      due = decision_cycle[block - 1] + longint'(case_feedback[i][63:56]);
+      while (cycle < due && !traffic_abort) begin
+        @(negedge clk);
+      end
+      feedback_queue.push_back(case_feedback[i][31:0]);
+    end
   endtask
 
   task automatic send_prev_words();
@@ -898,6 +924,7 @@ module rustaq_rc_tb;
     fork
       send_blocks(1'b1);
       send_prev_words();
+      send_timed_feedback();
       supervise(traffic_timeout());
     join
   endtask
@@ -1455,9 +1482,11 @@ module rustaq_rc_tb;
     end
     repeat (100) @(negedge clk);
     repeat (STATUS_RING_CYCLES) @(negedge ring_clk);
+    // Bank 0 takes a read and a write for every beat, so at most 32 beats leave the queue during the
+    // burst and at most four more wait between the queue and the bank, which leaves at least 12 dropped.
     ring_read(OFFSET_FEEDBACK_DROPS, drops);
-    if (drops[15:0] < 16'd1 || drops[15:0] > 16'd48) begin
-      fail($sformatf("FEEDBACK_DROPS reads %0d after 64 beats into a 16-entry queue, expected 1 to 48", drops[15:0]));
+    if (drops[15:0] < 16'd12 || drops[15:0] > 16'd48) begin
+      fail($sformatf("FEEDBACK_DROPS reads %0d after 64 beats into a 16-entry queue, expected 12 to 48", drops[15:0]));
     end
     ring_read(OFFSET_STATUS, value);
     if (value !== 32'h1) fail($sformatf("STATUS reads %08h after dropped feedback, expected 00000001", value));
@@ -1499,6 +1528,7 @@ module rustaq_rc_tb;
       "feedback_burst": test_case("feedback_burst");
       "rows_1080p": test_case("rows_1080p");
       "rows_4k": test_case("rows_4k");
+      "row_end": test_case("row_end");
       "backpressure": test_backpressure();
       "reset_main": test_reset_main();
       "reset_ring": test_reset_ring();
