@@ -79,7 +79,8 @@
       "+test=feedback_burst",
       "+test=ring_regs",
       "+test=rows_1080p",
-      "+test=rows_4k"
+      "+test=rows_4k",
+      "+test=row_end"
     ]
   },
   "spec": "doc/plan.rst",

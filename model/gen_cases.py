@@ -1,8 +1,10 @@
 """Writes the testbench case folders under tests/cases/."""
 
 import copy
+import filecmp
 import random
 import sys
+import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -419,8 +421,8 @@ def write_hex(path, values, digits):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_case(case, flags=FLAG_EXACT):
-    folder = CASES_DIR / case.name
+def write_case(case, root=CASES_DIR, flags=FLAG_EXACT):
+    folder = root / case.name
     folder.mkdir(parents=True, exist_ok=True)
     beats = [beat for block in case.blocks for beat in block]
     words = [word for row in case.rows for word in row]
@@ -743,7 +745,7 @@ def case_row_end():
         return [[flat_block(random_color(case.rng)) for _ in range(width)] for _ in range(count)]
 
     def timed(session, actual, delay):
-        return lambda: case.feedback(session, 0, actual(), mode=FEEDBACK_TIMED, delay=delay)
+        return lambda: case.feedback(session, 0, actual, mode=FEEDBACK_TIMED, delay=delay)
 
     # Open rows of one block row, flushed by each session's next frame
     for session in chains:
@@ -756,14 +758,15 @@ def case_row_end():
     blocks = [basis_block([(component, a, u) for component in range(3) for u in (a, 7 - a)]) for a in range(8)]
     send_frame(case, levels_session, [blocks])
 
-    # Each chain closes its row while a beat for the same entry arrives, then reads it back.
+    # Each chain closes its row while a beat for the same entry arrives, then reads it back. The
+    # beat's actual bits equal the new estimate of eight block rows and lie far above the old one of
+    # a single block row, so the next frame's offset is 0 only if the entry ends with the new estimate.
     # The climber's beats meet its own block updates.
     for trial, delay in enumerate(closing_delays):
         for index, session in enumerate(chains):
-            rows = flat_rows(8)
-            closing = timed(session, lambda: len(rows) * width * flat_estimate, delay)
-            send_frame(case, session, rows, actions={(7, width - 1): closing})
-            climb = timed(climber, lambda: 3790, climbing_delays[trial * len(chains) + index])
+            closing = timed(session, 8 * width * flat_estimate, delay)
+            send_frame(case, session, flat_rows(8), actions={(7, width - 1): closing})
+            climb = timed(climber, 3790, climbing_delays[trial * len(chains) + index])
             send_frame(case, climber, flat_rows(1), actions={(0, width - 1): climb})
         if trial == 0:
             send_frame(case, neighbour, flat_rows(1))
@@ -773,6 +776,10 @@ def case_row_end():
 
     # The climber passes the fullness threshold only here
     send_frame(case, climber, [[flat_block(random_color(case.rng)) for _ in range(40)]])
+
+    for beats, result in zip(case.blocks, case.results):
+        if rc.block_markers(beats[0]).session in chains:
+            assert result.decision.estimate == flat_estimate, "row_end: a chain block left the flat estimate"
     return case
 
 
@@ -789,15 +796,39 @@ CASES = (
 )
 
 
-def main(names):
-    for make_case in CASES:
-        name = make_case.__name__.removeprefix("case_")
-        if names and name not in names:
-            continue
-        case = make_case()
-        check_case(case)
-        write_case(case)
-        print(summary(case))
+def differences(fresh, kept):
+    """Files that differ between two case folders, or that only one of them holds."""
+    comparison = filecmp.dircmp(fresh, kept)
+    found = comparison.left_only + comparison.right_only + comparison.funny_files
+    _, mismatch, errors = filecmp.cmpfiles(fresh, kept, comparison.common_files, shallow=False)
+    found += mismatch + errors
+    for name in comparison.common_dirs:
+        found += [f"{name}/{path}" for path in differences(fresh / name, kept / name)]
+    return sorted(found)
+
+
+def main(arguments):
+    check = "--check" in arguments
+    names = [name for name in arguments if name != "--check"]
+    with tempfile.TemporaryDirectory() as scratch:
+        root = Path(scratch) if check else CASES_DIR
+        for make_case in CASES:
+            name = make_case.__name__.removeprefix("case_")
+            if names and name not in names:
+                continue
+            case = make_case()
+            check_case(case)
+            write_case(case, root)
+            print(summary(case))
+            if check:
+                stale = differences(root / name, CASES_DIR / name)
+                if stale:
+                    sys.exit(f"{name}: tests/cases differs from a fresh run in {', '.join(stale)}")
+        if check and not names:
+            kept = {path.name for path in CASES_DIR.iterdir() if path.is_dir()}
+            extra = kept - {path.name for path in root.iterdir()}
+            if extra:
+                sys.exit(f"tests/cases holds folders that no case writes: {', '.join(sorted(extra))}")
 
 
 if __name__ == "__main__":

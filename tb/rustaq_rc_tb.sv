@@ -1096,6 +1096,36 @@ module rustaq_rc_tb;
     check_status_registers();
   endtask
 
+  // A configuration transfer without restart bits, during the first idle gap, must leave every session as it was
+  task automatic rewrite_in_gap();
+    int block;
+    block = 0;
+    while (block < block_count && gap_cycles[block] == 0) begin
+      block++;
+    end
+    if (block == block_count || gap_cycles[block] < 1000) begin
+      fail($sformatf("%s has no idle gap of 1000 cycles for a configuration rewrite", case_name));
+      return;
+    end
+    wait_decisions(block);
+    if (!traffic_abort) begin
+      ring_write(OFFSET_CONTROL, model_control);
+    end
+  endtask
+
+  task automatic test_idle_wake();
+    if (!load_case("idle_wake")) return;
+    startup();
+    configure();
+    start_pass();
+    fork
+      run_traffic();
+      rewrite_in_gap();
+    join
+    end_pass();
+    check_status_registers();
+  endtask
+
   task automatic test_workload();
     real cycles_per_block;
     if (!load_case("workload")) return;
@@ -1522,7 +1552,7 @@ module rustaq_rc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "idle_wake": test_case("idle_wake");
+      "idle_wake": test_idle_wake();
       "slice_switch": test_case("slice_switch");
       "palette": test_case("palette");
       "feedback_burst": test_case("feedback_burst");

@@ -132,9 +132,9 @@ def test_qstep_table_follows_its_formula():
 
 
 def test_candidates_and_clamping():
-    assert rc.candidate_qps(32) == [31, 32, 33, 34]
-    assert rc.candidate_qps(0) == [0, 0, 1, 2]
-    assert rc.candidate_qps(51) == [50, 51, 51, 51]
+    assert rc.candidate_qps(32) == [31, 32, 33]
+    assert rc.candidate_qps(0) == [0, 0, 1]
+    assert rc.candidate_qps(51) == [50, 51, 51]
 
 
 def test_level_class_thresholds():
