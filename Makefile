@@ -1,0 +1,88 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# Flow work folder
+WORK := build/rustaq_rc
+RESULTS := $(WORK)/results/asap7/rustaq_rc/base
+STAMPS := $(WORK)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth floorplan global-place place check-placed check-floorplan early ci-flow FORCE
+
+# Stage inputs
+# Each stage reruns only when the content of its inputs changes: a stamp holds their
+# checksums and is rewritten only when one differs. ORFS's do- targets then run the steps
+# without looking at file times.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc flow/config.mk flow/synth.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pdn.tcl
+GLOBAL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
+DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
+
+define stage_stamp
+$(STAMPS)/$(1).sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stage_stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
+$(eval $(call stage_stamp,detail_place,$(DETAIL_PLACE_INPUTS)))
+
+# Stages, each saving its databases under $(RESULTS)
+# 1_synth.v is the synthesized netlist under the name that sign-off reads.
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/detail_place.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+# Checks of a placed database (detailed placement unless PLACED names another)
+PLACED ?= $(RESULTS)/3_place.odb
+LIB_FILES = $(shell $(ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')
+
+check-placed:
+	ODB=$(PLACED) MODE=func LIB_FILES="$(LIB_FILES)" openroad -no_init -exit scripts/check_placed.tcl
+	ODB=$(PLACED) MODE=shift PHYSICAL=0 LIB_FILES="$(LIB_FILES)" openroad -no_init -exit scripts/check_placed.tcl
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(PLACED)
+
+early:
+	signoff run signoff/rustaq_rc.toml --early $(PLACED)
+
+# CI: through global placement, then the checks on that database
+ci-flow: global-place
+	$(MAKE) --no-print-directory check-placed check-floorplan early PLACED=$(RESULTS)/3_3_place_gp.odb
+
+# Verification
+.PHONY: ci cases unit-sizes model-test
+
+ci:
+	bash scripts/ci.sh
+
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	/usr/bin/python3 -m pytest -q tests/model
+
+# Cells, flip-flops and area by unit, at the RTL's NUM_QP unless given
+UNIT_NUM_QP ?= 3
+unit-sizes:
+	yosys -q -c scripts/unit_sizes.tcl -- $(UNIT_NUM_QP)
+	python3 scripts/unit_sizes.py build/unit_sizes_$(UNIT_NUM_QP).txt

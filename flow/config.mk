@@ -1,0 +1,61 @@
+# Rustaq-RC on ASAP7 for OpenROAD-flow-scripts (make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk)
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = rustaq_rc
+export DESIGN_NICKNAME = rustaq_rc
+export PLATFORM = asap7
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setup.tcl
+
+# Sources
+# The RTL list is design.json's, so synthesis and sign-off read the same files.
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+DESIGN_ROOT := $(abspath $(dir $(DESIGN_JSON)))
+export VERILOG_FILES = $(shell python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) $(DESIGN_ROOT))
+# NUM_QP comes from the RTL default; a trial at another value: make synth VERILOG_TOP_PARAMS="NUM_QP 4"
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# The flow times both modes' paths in one SDC: the functional one with scan_en and
+# test_mode left free, so that shift paths get hold repair too.
+export TEST_CONTROLS_FREE = 1
+
+# SRAM macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# Flip-flops map to DFFHQN, whose scan twin SDFH has the same pins. DFFHQx4 has no scan twin,
+# so it is barred. The platform sets this list with '=', hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ABC_CLOCK_PERIOD_IN_PS = 952
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# 54% with the macros and the scan flip-flops counted (scan.tcl runs before sizing), 1.6:1.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+
+# Routing layers: signals on M2 to M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

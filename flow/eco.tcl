@@ -1,0 +1,1 @@
+# Metal-only respin on the base database, not yet part of the flow

@@ -1,0 +1,41 @@
+# Rustaq-RC synthesis, flat (ORFS SYNTH_SCRIPT)
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Coarse and fine synthesis
+set synth_args [list {*}[env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+synth -flatten -run :fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+
+# Registers keep their RTL names, so that equivalence and the scan scripts can find them.
+renames -wire
+opt -purge
+
+# Clock gates below the unit gates
+# Every enable shared by eight flip-flops or more gets its own ICG. Yosys ties its SE low,
+# and scan_swap.tcl moves it to test_mode with the unit gates.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+
+# Latches and flip-flops
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+
+# Logic
+setundef -zero
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc
