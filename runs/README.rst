@@ -1,0 +1,53 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS in the
+``func`` mode with ideal clocks before the tree and propagated clocks
+after it; TNS in ns. Overflow is global-routing overflow, and "none" means
+that the run stopped before global routing. Area is standard-cell area
+(without macros) from the flow's ``report_design_area`` minus the 4,916 um2
+of macros. Commit is the one whose files the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 4ce6425 (NUM_QP 4), flow of 1a95a18
+     - detailed placement
+     - -204
+     - -53
+     - not timed
+     - none
+     - not run
+     - 14,067
+     - r01_trial_synthesis.rst
+   * - r02
+     - 1a95a18
+     - detailed placement
+     - -190.7
+     - -18.96
+     - 0 (ideal clocks)
+     - none
+     - not run
+     - 13,290
+     - r02_first_placement.rst
+   * - r03
+     - 1a95a18 with the 3_6 repair step
+     - placement timing repair
+     - -4.3
+     - -0.09
+     - 0 (ideal clocks)
+     - none
+     - not run
+     - 13,298
+     - r03_placement_repair.rst
