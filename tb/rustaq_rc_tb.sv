@@ -1086,6 +1086,15 @@ module rustaq_rc_tb;
 
   // Runs
 
+  // The palette case, then a main reset while idle and the case again. The tie count lives behind
+  // the mode's clock gate, so it returns to zero only if the reset opens that gate.
+  task automatic test_palette();
+    if (!load_case("palette")) return;
+    startup();
+    configure();
+    idle_main_reset_pass(400, 6);
+  endtask
+
   task automatic test_case(input string name);
     if (!load_case(name)) return;
     startup();
@@ -1310,6 +1319,31 @@ module rustaq_rc_tb;
         logic [31:0] value;
         ring_read(OFFSET_CONTROL, value);
       end
+    join
+    end_pass();
+    check_status_registers();
+  endtask
+
+  // A whole pass, a main reset once every unit gate has closed, then the case again from a fresh start
+  task automatic idle_main_reset_pass(input int idle_cycles, input int reset_cycles);
+    start_pass();
+    fork
+      send_blocks(1'b1);
+      send_prev_words();
+      supervise(traffic_timeout());
+    join
+    end_pass();
+    repeat (idle_cycles) @(negedge clk);
+
+    assert_main_reset();
+    repeat (reset_cycles) @(negedge clk);
+
+    start_pass();
+    rst_n = 1'b1;
+    fork
+      send_blocks(1'b0);
+      send_prev_words();
+      supervise(traffic_timeout());
     join
     end_pass();
     check_status_registers();
@@ -1554,7 +1588,7 @@ module rustaq_rc_tb;
       "workload": test_workload();
       "idle_wake": test_idle_wake();
       "slice_switch": test_case("slice_switch");
-      "palette": test_case("palette");
+      "palette": test_palette();
       "feedback_burst": test_case("feedback_burst");
       "rows_1080p": test_case("rows_1080p");
       "rows_4k": test_case("rows_4k");
