@@ -226,30 +226,33 @@ taken at ``pix_data`` and include every wrapper register.
      - 5 to 8
    * - Transform
      - row Hadamard per beat pair, transpose registers, three column
-       transforms a cycle, SATD and activity
-     - 5 to 17
+       transforms a cycle in four stages, SATD and activity
+     - 5 to 22
    * - Levels
      - 24 coefficient lanes with ``NUM_QP`` estimators each, bit and
        distortion sums for each QP
-     - 10 to 21
+     - 11 to 23
    * - Mode
      - cost for each candidate, then skip, palette or transform
-     - 22 to 24
+     - 24 to 26
    * - Rate control
      - fullness, base QP, slice count, row statistics, feedback queue
-     - 25 to 26
+     - 27 to 30
    * - Output
      - decision FIFO with a bypass when empty, write-back buffer, output
        registers
-     - 27
+     - 27 to 28
    * - Ring
      - ring node, registers, both crossings
      - ``ring_clk``
 
-A decision therefore leaves about 27 cycles after the block's last pixel,
-against the limit of 31. At ``NUM_QP`` = 6 the minimum tree in mode is one
-level deeper and the count is 28. Without the bypass the decision FIFO
-would add four cycles and break the limit.
+A decision therefore leaves 28 cycles after the block's last pixel (the
+workload run measures 28 at ``NUM_QP`` = 3), against the limit of 31. At
+``NUM_QP`` = 6 the minimum tree in mode is one level deeper and the count
+is 29. Without the bypass the decision FIFO would add four cycles and
+break the limit. The first placement put one more register stage into the
+column transform and into the levels' distortion sums (run r02), which is
+where the two cycles over the first plan's 26 come from.
 
 The palette table update is a one-cycle loop, because each group of four
 colors must see the entries that the group before it added. The stage
@@ -265,7 +268,7 @@ column read that frees its slots by at least one cycle, so no second copy
 is needed.
 
 The QP of block *n* + 2 is needed at its cycle 6, which is block *n*'s
-cycle 38, and block *n*'s update is ready by its cycle 27. The thresholds
+cycle 38, and block *n*'s update is ready by its cycle 31. The thresholds
 fan out to all 24 lanes, so the last stages of the loop are a registered
 broadcast, copied per lane group.
 

@@ -17,7 +17,12 @@ module rc_feedback_queue (
 
   logic              port_valid;
   logic [31:0]       port_data;
-  logic [8:0]        port_entry;
+  logic              lookup_valid;
+  logic [8:0]        lookup_base;
+  logic [7:0]        lookup_row;
+  logic [3:0]        lookup_session;
+  logic [19:0]       lookup_actual;
+  logic [8:0]        lookup_entry;
   logic [15:0][32:0] entries;
   logic [4:0]       write_pointer;
   logic [4:0]       read_pointer;
@@ -40,13 +45,34 @@ module rc_feedback_queue (
     end
   end
 
-  // Queue
+  // Entry number
   // Each beat is stored with its row-statistics entry number, so that the
-  // lookup of STATS_BASE is not in series with the queue read.
-  assign port_entry = stats_base[port_data[3:0]] + {1'b0, port_data[11:4]};
+  // lookup of STATS_BASE is not in series with the queue read. The base is
+  // selected a cycle before the add, so the queue write follows only the
+  // add.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= port_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_valid) begin
+      lookup_base <= stats_base[port_data[3:0]];
+      lookup_row <= port_data[11:4];
+      lookup_session <= port_data[3:0];
+      lookup_actual <= port_data[31:12];
+    end
+  end
+
+  assign lookup_entry = lookup_base + {1'b0, lookup_row};
+
+  // Queue
   assign full = (write_pointer[3:0] == read_pointer[3:0]) & (write_pointer[4] != read_pointer[4]);
-  assign push = port_valid & ~full;
-  assign drop = port_valid & full;
+  assign push = lookup_valid & ~full;
+  assign drop = lookup_valid & full;
   assign head_valid = (write_pointer != read_pointer);
   assign {head_actual, head_session, head_entry} = entries[read_pointer[3:0]];
 
@@ -62,7 +88,7 @@ module rc_feedback_queue (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[write_pointer[3:0]] <= {port_data[31:12], port_data[3:0], port_entry};
+      entries[write_pointer[3:0]] <= {lookup_actual, lookup_session, lookup_entry};
     end
   end
 

@@ -1,12 +1,13 @@
 // Session fullness and its base QP step
 //
 // Block updates and feedback corrections take turns through one update
-// pipeline: operand select, table read with a three-input sum, the add to
-// the old fullness, then saturation and write-back. Two updates of one
-// session are issued at least three cycles apart, so every read sees the
-// previous write and no result is forwarded around the adder. A correction
-// of the block's own session waiting at the head of the queue joins the
-// block's update in one sum.
+// pipeline: operand select with the estimate less the target, table read
+// with the sum of both operands, the add to the old fullness in two halves,
+// then saturation and write-back. Two updates of one session are issued at
+// least four cycles apart, so every read sees the previous write and no
+// result is forwarded around the adder. A correction of the block's own
+// session waiting at the head of the queue joins the block's update in one
+// sum.
 
 module rc_fullness
   import rc_pkg::*;
@@ -69,7 +70,6 @@ module rc_fullness
   logic [SESSIONS-1:0]       p_select;
   logic signed [22:0]        p_first;
   logic signed [22:0]        p_second;
-  logic signed [22:0]        p_third;
   logic signed [23:0]        p_old;
 
   // Sum
@@ -81,6 +81,16 @@ module rc_fullness
   logic signed [23:0]        u_old;
   logic signed [22:0]        u_total;
 
+  // Low half of the add
+  logic                      v_valid;
+  logic                      v_keep;
+  logic                      v_block;
+  logic [3:0]                v_session;
+  logic [SESSIONS-1:0]       v_select;
+  logic [12:0]               v_low;
+  logic signed [11:0]        v_old_high;
+  logic signed [10:0]        v_total_high;
+
   // Write-back
   logic                      w_valid;
   logic                      w_keep;
@@ -89,8 +99,8 @@ module rc_fullness
   logic [SESSIONS-1:0]       w_select;
   logic signed [24:0]        w_sum;
   logic signed [23:0]        w_new;
-  logic signed [24:0]        w_threshold;
-  logic signed [24:0]        w_threshold2;
+  logic [15:0]               threshold_q;
+  logic signed [16:0]        threshold_negative;
 
   // Block waiting to issue
   always_ff @(posedge clk) begin
@@ -138,9 +148,14 @@ module rc_fullness
   end
 
   // Issue
-  // A session in the operand or sum stage is still to be written back.
-  assign block_busy = (p_valid & (p_session == block_session_q)) | (u_valid & (u_session == block_session_q));
-  assign head_busy = (p_valid & (p_session == head_session)) | (u_valid & (u_session == head_session));
+  // A session in the operand, sum or low-half stage is still to be
+  // written back.
+  assign block_busy = (p_valid & (p_session == block_session_q))
+                    | (u_valid & (u_session == block_session_q))
+                    | (v_valid & (v_session == block_session_q));
+  assign head_busy = (p_valid & (p_session == head_session))
+                   | (u_valid & (u_session == head_session))
+                   | (v_valid & (v_session == head_session));
   assign issue_block = block_pending & ~block_busy;
   assign issue_join = issue_block & queue_valid & (head_session == block_session_q);
   assign issue_correction = ~block_pending & queue_valid & ~head_busy;
@@ -159,15 +174,13 @@ module rc_fullness
     if (issue_block) begin
       p_session <= block_session_q;
       p_select <= block_select;
-      p_first <= $signed({3'd0, block_estimate_q});
+      p_first <= $signed({3'd0, block_estimate_q}) - $signed({10'd0, block_target});
       p_second <= issue_join ? $signed({head_value[21], head_value}) : 23'sd0;
-      p_third <= -$signed({10'd0, block_target});
     end else begin
       p_session <= head_session;
       p_select <= SESSIONS'(1) << head_session;
       p_first <= $signed({head_value[21], head_value});
       p_second <= 23'sd0;
-      p_third <= 23'sd0;
     end
   end
 
@@ -195,24 +208,44 @@ module rc_fullness
     u_session <= p_session;
     u_select <= p_select;
     u_old <= p_old;
-    u_total <= p_first + p_second + p_third;
+    u_total <= p_first + p_second;
   end
 
-  // Add to the old fullness
+  // Add to the old fullness, low half
   always_ff @(posedge clk) begin
     if (reset) begin
-      w_valid <= 1'b0;
+      v_valid <= 1'b0;
     end else begin
-      w_valid <= u_valid;
+      v_valid <= u_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    w_keep <= u_keep & ~(restart_valid & |(restart_mask & u_select));
-    w_block <= u_block;
-    w_session <= u_session;
-    w_select <= u_select;
-    w_sum <= $signed({u_old[23], u_old}) + $signed({{2{u_total[22]}}, u_total});
+    v_keep <= u_keep & ~(restart_valid & |(restart_mask & u_select));
+    v_block <= u_block;
+    v_session <= u_session;
+    v_select <= u_select;
+    v_low <= {1'b0, u_old[11:0]} + {1'b0, u_total[11:0]};
+    v_old_high <= u_old[23:12];
+    v_total_high <= u_total[22:12];
+  end
+
+  // High half
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      w_valid <= 1'b0;
+    end else begin
+      w_valid <= v_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_keep <= v_keep & ~(restart_valid & |(restart_mask & v_select));
+    w_block <= v_block;
+    w_session <= v_session;
+    w_select <= v_select;
+    w_sum[24:12] <= $signed({v_old_high[11], v_old_high}) + $signed({{2{v_total_high[10]}}, v_total_high}) + $signed({12'd0, v_low[12]});
+    w_sum[11:0] <= v_low[11:0];
   end
 
   // Saturate and write back
@@ -238,9 +271,13 @@ module rc_fullness
 
   // Step of the base QP
   // The thresholds lie well inside the fullness range, so the unsaturated
-  // sum compares with them exactly as the saturated value would.
-  assign w_threshold = $signed({9'd0, threshold});
-  assign w_threshold2 = $signed({8'd0, threshold, 1'b0});
+  // sum compares with them exactly as the saturated value would. T and -T
+  // are registered to keep the configuration image and its negation off
+  // the compare, so they follow a new image one cycle late.
+  always_ff @(posedge clk) begin
+    threshold_q <= threshold;
+    threshold_negative <= -$signed({1'b0, threshold});
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -252,13 +289,13 @@ module rc_fullness
 
   always_ff @(posedge clk) begin
     step_session <= w_session;
-    if (w_sum > w_threshold2) begin
+    if (w_sum > $signed({8'd0, threshold_q, 1'b0})) begin
       step <= 3'sd2;
-    end else if (w_sum > w_threshold) begin
+    end else if (w_sum > $signed({9'd0, threshold_q})) begin
       step <= 3'sd1;
-    end else if (w_sum < -w_threshold2) begin
+    end else if (w_sum < $signed({threshold_negative, 1'b0})) begin
       step <= -3'sd2;
-    end else if (w_sum < -w_threshold) begin
+    end else if (w_sum < threshold_negative) begin
       step <= -3'sd1;
     end else begin
       step <= 3'sd0;

@@ -35,8 +35,9 @@ module rc_levels
   localparam int CANDIDATE_OFFSET = (NUM_QP - 1) / 2;
   localparam int GROUPS = 3;
   localparam int GROUP_LANES = LANES / GROUPS;
-  localparam int SUM_GROUPS = 4;
-  localparam int SUM_LANES = LANES / SUM_GROUPS;
+  localparam int QUARTER_COPIES = 4;
+  localparam int QUARTER_LANES = LANES / QUARTER_COPIES;
+  localparam int TRIPLES = LANES / 3;
   localparam int ENTRY_BITS = 6 + 6 * NUM_QP;
 
   // Candidate QPs
@@ -131,10 +132,11 @@ module rc_levels
 
   // Ladder copies
   // The constants reach 24 lanes times NUM_QP estimators, so each group of
-  // eight lanes gets its own registered copy.
-  logic [GROUPS-1:0][NUM_QP-1:0][3:0]   group_position;
-  logic [GROUPS-1:0][NUM_QP-1:0][11:0]  group_fraction;
-  logic [NUM_QP-1:0][8:0]               quarter_step;
+  // eight lanes gets its own registered copy, and each group of six lanes
+  // its own copy of QSTEP >> 2.
+  logic [GROUPS-1:0][NUM_QP-1:0][3:0]     group_position;
+  logic [GROUPS-1:0][NUM_QP-1:0][11:0]    group_fraction;
+  logic [QUARTER_COPIES-1:0][NUM_QP-1:0][8:0] quarter_step;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_copy
     always_ff @(posedge clk) begin
@@ -145,10 +147,12 @@ module rc_levels
     end
   end
 
-  for (genvar j = 0; j < NUM_QP; j++) begin : g_quarter
-    always_ff @(posedge clk) begin
-      if (load_copies) begin
-        quarter_step[j] <= head_qstep[j][10:2];
+  for (genvar g = 0; g < QUARTER_COPIES; g++) begin : g_quarter
+    for (genvar j = 0; j < NUM_QP; j++) begin : g_candidate
+      always_ff @(posedge clk) begin
+        if (load_copies) begin
+          quarter_step[g][j] <= head_qstep[j][10:2];
+        end
       end
     end
   end
@@ -171,7 +175,7 @@ module rc_levels
   end
 
   // Lane pipeline control
-  // The ladder stays in place until the last coefficient has left the group
+  // The ladder stays in place until the last coefficient has left the triple
   // sums, which read QSTEP >> 2, and only then does the queue move on.
   logic normal_valid;
   logic normal_first;
@@ -206,16 +210,16 @@ module rc_levels
     end
   end
 
-  // Group sums of six lanes
+  // Triple sums
   // Bits less one are 2L + 1 for a nonzero class and 0 otherwise, which is
   // the class with a nonzero flag appended.
-  logic                                    group_valid;
-  logic                                    group_first;
-  logic                                    group_last;
-  logic [NUM_QP-1:0][LANES-1:0][3:0]       lane_bits;
-  logic [NUM_QP-1:0][LANES-1:0][9:0]       lane_distortion;
-  logic [NUM_QP-1:0][SUM_GROUPS-1:0][6:0]  group_bits;
-  logic [NUM_QP-1:0][SUM_GROUPS-1:0][12:0] group_distortion;
+  logic                                  triple_valid;
+  logic                                  triple_first;
+  logic                                  triple_last;
+  logic [NUM_QP-1:0][LANES-1:0][3:0]     lane_bits;
+  logic [NUM_QP-1:0][LANES-1:0][9:0]     lane_distortion;
+  logic [NUM_QP-1:0][TRIPLES-1:0][5:0]   triple_bits;
+  logic [NUM_QP-1:0][TRIPLES-1:0][11:0]  triple_distortion;
 
   for (genvar j = 0; j < NUM_QP; j++) begin : g_lane_cost
     for (genvar l = 0; l < LANES; l++) begin : g_cost
@@ -223,47 +227,74 @@ module rc_levels
 
       assign nonzero = lane_level[l][j] != 3'd0;
       assign lane_bits[j][l] = {lane_level[l][j], nonzero};
-      assign lane_distortion[j][l] = nonzero ? 10'(quarter_step[j]) : lane_low[l];
+      assign lane_distortion[j][l] = nonzero ? 10'(quarter_step[l / QUARTER_LANES][j]) : lane_low[l];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      group_valid <= 1'b0;
+      triple_valid <= 1'b0;
     end else begin
-      group_valid <= level_valid;
+      triple_valid <= level_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    group_first <= level_first;
-    group_last <= level_last;
+    triple_first <= level_first;
+    triple_last <= level_last;
   end
 
-  for (genvar j = 0; j < NUM_QP; j++) begin : g_group
-    for (genvar g = 0; g < SUM_GROUPS; g++) begin : g_sum
-      localparam int BASE = SUM_LANES * g;
+  for (genvar j = 0; j < NUM_QP; j++) begin : g_triple
+    for (genvar t = 0; t < TRIPLES; t++) begin : g_sum
+      localparam int BASE = 3 * t;
 
       always_ff @(posedge clk) begin
-        group_bits[j][g] <= 7'(lane_bits[j][BASE]) + 7'(lane_bits[j][BASE + 1]) + 7'(lane_bits[j][BASE + 2])
-                          + 7'(lane_bits[j][BASE + 3]) + 7'(lane_bits[j][BASE + 4]) + 7'(lane_bits[j][BASE + 5]);
-        group_distortion[j][g] <= 13'(lane_distortion[j][BASE]) + 13'(lane_distortion[j][BASE + 1]) + 13'(lane_distortion[j][BASE + 2])
-                                + 13'(lane_distortion[j][BASE + 3]) + 13'(lane_distortion[j][BASE + 4]) + 13'(lane_distortion[j][BASE + 5]);
+        triple_bits[j][t] <= 6'(lane_bits[j][BASE]) + 6'(lane_bits[j][BASE + 1]) + 6'(lane_bits[j][BASE + 2]);
+        triple_distortion[j][t] <= 12'(lane_distortion[j][BASE]) + 12'(lane_distortion[j][BASE + 1]) + 12'(lane_distortion[j][BASE + 2]);
+      end
+    end
+  end
+
+  // Half sums of twelve lanes
+  logic                               half_valid;
+  logic                               half_first;
+  logic                               half_last;
+  logic [NUM_QP-1:0][1:0][7:0]        half_bits;
+  logic [NUM_QP-1:0][1:0][13:0]       half_distortion;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_valid <= 1'b0;
+    end else begin
+      half_valid <= triple_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_first <= triple_first;
+    half_last <= triple_last;
+  end
+
+  for (genvar j = 0; j < NUM_QP; j++) begin : g_half
+    for (genvar h = 0; h < 2; h++) begin : g_sum
+      localparam int BASE = 4 * h;
+
+      always_ff @(posedge clk) begin
+        half_bits[j][h] <= 8'(triple_bits[j][BASE]) + 8'(triple_bits[j][BASE + 1]) + 8'(triple_bits[j][BASE + 2]) + 8'(triple_bits[j][BASE + 3]);
+        half_distortion[j][h] <= 14'(triple_distortion[j][BASE]) + 14'(triple_distortion[j][BASE + 1]) + 14'(triple_distortion[j][BASE + 2]) + 14'(triple_distortion[j][BASE + 3]);
       end
     end
   end
 
   // Block accumulators
   // Every coefficient costs at least one bit, so the bit sum starts at 192.
-  // The four group sums and the running total go through one carry-save
-  // tree and a single carry chain.
   logic [NUM_QP-1:0][17:0] distortion_total;
 
   for (genvar j = 0; j < NUM_QP; j++) begin : g_total
     always_ff @(posedge clk) begin
-      if (group_valid) begin
-        bits_sum[j] <= (group_first ? 12'd192 : bits_sum[j]) + 12'(group_bits[j][0]) + 12'(group_bits[j][1]) + 12'(group_bits[j][2]) + 12'(group_bits[j][3]);
-        distortion_total[j] <= (group_first ? 18'd0 : distortion_total[j]) + 18'(group_distortion[j][0]) + 18'(group_distortion[j][1]) + 18'(group_distortion[j][2]) + 18'(group_distortion[j][3]);
+      if (half_valid) begin
+        bits_sum[j] <= (half_first ? 12'd192 : bits_sum[j]) + 12'(half_bits[j][0]) + 12'(half_bits[j][1]);
+        distortion_total[j] <= (half_first ? 18'd0 : distortion_total[j]) + 18'(half_distortion[j][0]) + 18'(half_distortion[j][1]);
       end
     end
 
@@ -274,7 +305,7 @@ module rc_levels
     if (reset) begin
       sums_valid <= 1'b0;
     end else begin
-      sums_valid <= group_valid && group_last;
+      sums_valid <= half_valid && half_last;
     end
   end
 
@@ -283,7 +314,7 @@ module rc_levels
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= qp_valid || candidate_valid || queue_count != 2'd0 || coef_valid || normal_valid || level_valid || group_valid;
+      busy <= qp_valid || candidate_valid || queue_count != 2'd0 || coef_valid || normal_valid || level_valid || triple_valid || half_valid;
     end
   end
 

@@ -148,9 +148,32 @@ module rc_mode
     end
   end
 
-  for (genvar j = 0; j < NUM_QP; j++) begin : g_cost
+  // Rate shift, one-hot
+  // The shift is decoded a cycle early from candidate_qp, which the levels
+  // unit sets at least two cycles before sums_valid and then holds, so the
+  // decode register needs no enable.
+  logic [NUM_QP-1:0][6:0] rate_shift;
+
+  for (genvar j = 0; j < NUM_QP; j++) begin : g_shift
     always_ff @(posedge clk) begin
-      transform_cost[j] <= COST_BITS'(dist_sum[j]) + (COST_BITS'(bits_sum[j]) << candidate_qp[j][5:3]);
+      for (int k = 0; k < 7; k++) begin
+        rate_shift[j][k] <= candidate_qp[j][5:3] == 3'(k);
+      end
+    end
+  end
+
+  for (genvar j = 0; j < NUM_QP; j++) begin : g_cost
+    logic [COST_BITS-1:0] shifted_bits;
+
+    always_comb begin
+      shifted_bits = '0;
+      for (int k = 0; k < 7; k++) begin
+        shifted_bits = shifted_bits | (rate_shift[j][k] ? COST_BITS'(bits_sum[j]) << k : '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      transform_cost[j] <= COST_BITS'(dist_sum[j]) + shifted_bits;
       transform_qp[j] <= candidate_qp[j];
       transform_estimate[j] <= ESTIMATE_BITS'(bits_sum[j]) + ESTIMATE_BITS'(8);
     end
@@ -224,7 +247,7 @@ module rc_mode
     assign order_carried = cost_carried;
   end
 
-  // Best candidate
+  // Winner
   logic [NUM_QP-1:0]        winner;
   logic                     best_lower;
   logic                     best_tied;
@@ -247,24 +270,22 @@ module rc_mode
     assign winner[j] = &wins;
   end
 
-  always_comb begin
-    best_lower = |(winner & order_lower);
-    best_tied = |(winner & order_tied);
-    best_qp = '0;
-    best_estimate = '0;
-    for (int j = 0; j < NUM_QP; j++) begin
-      best_qp = best_qp | (winner[j] ? order_qp[j] : 6'd0);
-      best_estimate = best_estimate | (winner[j] ? order_estimate[j] : '0);
-    end
-  end
+  // The palette is below the best candidate when it is below every one, and
+  // equal to it when it is below none and equal to one, so neither compare
+  // waits for the winner.
+  assign best_lower = &order_lower;
+  assign best_tied = &(order_lower | order_tied) && |order_tied;
 
   // Registered comparison
-  logic                     choice_valid;
-  logic                     palette_less;
-  logic                     palette_equal;
-  logic [5:0]               choice_qp;
-  logic [ESTIMATE_BITS-1:0] choice_estimate;
-  carried_t                 choice_carried;
+  // The winner is registered one-hot with every candidate's QP and estimate,
+  // and the final select picks among them.
+  logic                                 choice_valid;
+  logic                                 palette_less;
+  logic                                 palette_equal;
+  logic [NUM_QP-1:0]                    choice_winner;
+  logic [NUM_QP-1:0][5:0]               choice_qp;
+  logic [NUM_QP-1:0][ESTIMATE_BITS-1:0] choice_estimate;
+  carried_t                             choice_carried;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -277,9 +298,20 @@ module rc_mode
   always_ff @(posedge clk) begin
     palette_less <= best_lower;
     palette_equal <= best_tied;
-    choice_qp <= best_qp;
-    choice_estimate <= best_estimate;
+    choice_winner <= winner;
+    choice_qp <= order_qp;
+    choice_estimate <= order_estimate;
     choice_carried <= order_carried;
+  end
+
+  // Best candidate
+  always_comb begin
+    best_qp = '0;
+    best_estimate = '0;
+    for (int j = 0; j < NUM_QP; j++) begin
+      best_qp = best_qp | (choice_winner[j] ? choice_qp[j] : 6'd0);
+      best_estimate = best_estimate | (choice_winner[j] ? choice_estimate[j] : '0);
+    end
   end
 
   // Final select
@@ -298,8 +330,8 @@ module rc_mode
   assign tie = !skip && configuration.palette_enable && palette_equal;
 
   assign mode = skip ? MODE_SKIP : palette ? MODE_PALETTE : MODE_TRANSFORM;
-  assign qp = skip || palette ? choice_carried.qp_block : choice_qp;
-  assign estimate = skip ? ESTIMATE_BITS'(1) : palette ? choice_carried.palette_estimate : choice_estimate;
+  assign qp = skip || palette ? choice_carried.qp_block : best_qp;
+  assign estimate = skip ? ESTIMATE_BITS'(1) : palette ? choice_carried.palette_estimate : best_estimate;
 
   // Tie counter
   // Counting ties keeps the equal compare in the netlist.

@@ -70,6 +70,9 @@ module rc_rate
   logic        start_restarted_next;
   logic        start_coincident;
   logic        start_needs_read;
+  logic        lookup_valid;
+  logic [8:0]  lookup_base;
+  logic [5:0]  lookup_row;
   logic [8:0]  start_entry;
   logic        start_done;
   logic [19:0] start_estimate;
@@ -186,7 +189,27 @@ module rc_rate
   // reading it.
   assign start_coincident = beat_info.frame_first & front_open[start_session] & (front_open_row[start_session] == 6'd0);
   assign start_needs_read = start_row & ~start_restarted_next & ~start_first_next & ~start_coincident;
-  assign start_entry = stats_base[start_session] + {3'd0, beat_info.block_row[8:3]};
+
+  // Row-start entry
+  // The session's base is selected in the block_start cycle and the row is
+  // added in the next, because beat_info arrives late and with a high
+  // fanout. The extra cycle on the read stays well inside the QP deadline.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= block_start & start_needs_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      lookup_base <= stats_base[start_session];
+      lookup_row <= beat_info.block_row[8:3];
+    end
+  end
+
+  assign start_entry = lookup_base + {3'd0, lookup_row};
 
   // Row offset from the row statistics: the band around the estimate, the
   // comparison, then the write
@@ -548,7 +571,7 @@ module rc_rate
   rc_stats_banks u_stats_banks (
     .clk                (clk),
     .reset              (reset),
-    .start_request      (block_start & start_needs_read),
+    .start_request      (lookup_valid),
     .start_entry        (start_entry),
     .start_done         (start_done),
     .start_estimate     (start_estimate),

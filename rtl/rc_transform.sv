@@ -233,16 +233,21 @@ module rc_transform
   logic second_valid;
   logic second_first;
   logic second_last;
+  logic third_valid;
+  logic third_first;
+  logic third_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
+      third_valid <= 1'b0;
       coef_valid <= 1'b0;
     end else begin
       first_valid <= read_valid;
       second_valid <= first_valid;
-      coef_valid <= second_valid;
+      third_valid <= second_valid;
+      coef_valid <= third_valid;
     end
   end
 
@@ -251,8 +256,10 @@ module rc_transform
     first_last <= read_last;
     second_first <= first_first;
     second_last <= first_last;
-    coef_first <= second_first;
-    coef_last <= second_last;
+    third_first <= second_first;
+    third_last <= second_last;
+    coef_first <= third_first;
+    coef_last <= third_last;
   end
 
   // Column transforms
@@ -264,9 +271,33 @@ module rc_transform
     );
   end
 
-  // Group sums
+  // Pair sums
   // Luma lanes 0 to 3 form group 0, so the DC magnitude is taken out of the
-  // activity by subtracting lane 0 of the first column one stage later.
+  // activity by subtracting lane 0 of the first column two stages later.
+  logic              pair_valid;
+  logic              pair_first;
+  logic              pair_last;
+  logic [11:0][13:0] pair_sum;
+  logic [12:0]       pair_dc;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= coef_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_first <= coef_first;
+    pair_last <= coef_last;
+    pair_dc <= coef_first ? coef_magnitude[0] : 13'd0;
+    for (int k = 0; k < 12; k++) begin
+      pair_sum[k] <= 14'(coef_magnitude[2 * k]) + 14'(coef_magnitude[2 * k + 1]);
+    end
+  end
+
+  // Group sums
   logic             group_valid;
   logic             group_first;
   logic             group_last;
@@ -277,16 +308,16 @@ module rc_transform
     if (reset) begin
       group_valid <= 1'b0;
     end else begin
-      group_valid <= coef_valid;
+      group_valid <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    group_first <= coef_first;
-    group_last <= coef_last;
-    group_dc <= coef_first ? coef_magnitude[0] : 13'd0;
+    group_first <= pair_first;
+    group_last <= pair_last;
+    group_dc <= pair_dc;
     for (int g = 0; g < 6; g++) begin
-      group_sum[g] <= 15'(coef_magnitude[4 * g]) + 15'(coef_magnitude[4 * g + 1]) + 15'(coef_magnitude[4 * g + 2]) + 15'(coef_magnitude[4 * g + 3]);
+      group_sum[g] <= 15'(pair_sum[2 * g]) + 15'(pair_sum[2 * g + 1]);
     end
   end
 
@@ -340,7 +371,7 @@ module rc_transform
     if (reset) begin
       busy <= 1'b0;
     end else begin
-      busy <= beat_valid || input_valid || block_open || row_write || column_active || read_valid || first_valid || second_valid || coef_valid || group_valid || half_valid;
+      busy <= beat_valid || input_valid || block_open || row_write || column_active || read_valid || first_valid || second_valid || third_valid || coef_valid || pair_valid || group_valid || half_valid;
     end
   end
 
