@@ -68,13 +68,14 @@ status column says whether the covering test has landed and passed.
      - high
      - The core is sized from the trial synthesis with scan flip-flops,
        at 54% utilization and 1.6:1.
-     - trial synthesis run record; CI floorplan check
+     - run r01 (trial synthesis), ``make check-floorplan`` in CI (54.2%
+       at the start, 229.1 x 142.8 um)
    * - R7
      - A group (A, A, B, B) allocated four palette entries, not two.
      - medium
      - Six in-group comparisons before the update loop; the first
        occurrence allocates.
-     - ``palette``; model test of (A, A, B, B)
+     - ``palette``; model test ``test_palette_repeated_colors_in_a_group``
    * - R8
      - Bits beats collide with single-port, unmasked row-statistics banks
        and with the fullness update.
@@ -87,14 +88,15 @@ status column says whether the covering test has landed and passed.
      - medium
      - Stages planned to about 18 RVT levels, XOR and adder networks to
        about 12.
-     - trial placement run record
+     - runs r02 to r04: placement at SS, paths fixed in the RTL
    * - R10
      - A 30 um spare grid leaves square centres and macro channels beyond
        25 um.
      - medium
      - Grid of at most 25 um, Manhattan, plus a group in every macro
        channel.
-     - spare-cell script on the placed design: not landed yet
+     - ``make check-floorplan`` on the placed design (worst 21.2 um, run
+       r03); the spare check of the routed design has not run yet
    * - R11
      - The base never reads the equal output, so synthesis removes it,
        and the respin would need about 25 cells.
@@ -119,7 +121,7 @@ status column says whether the covering test has landed and passed.
      - low
      - None: the size is an estimate and the limit only a ceiling;
        ``NUM_QP`` sets the size.
-     - trial synthesis count in the run table
+     - run r01: 91,882 cells at ``NUM_QP`` 4, 86,682 at 3
    * - S1
      - A block's QP depended on gaps in the pixel stream: with six idle
        beats the lanes of block n+1 straddled block n's QP write.
@@ -134,8 +136,9 @@ status column says whether the covering test has landed and passed.
      - high
      - Every unit gate is held open during a main reset and for 16 cycles
        after.
-     - ``reset_main`` in idle after traffic, then decisions from a fresh
-       start
+     - ``palette``: a main reset after 400 idle cycles, then the case again;
+       ``TIE_COUNT`` sits behind the mode's gate and must restart from zero
+       (fails on a copy without the reset stretch)
    * - S3
      - A four-cycle main reset could hide the image request from the ring
        side and take an old acknowledge as its answer, so the ports never

@@ -51,3 +51,13 @@ of macros. Commit is the one whose files the run used.
      - not run
      - 13,298
      - r03_placement_repair.rst
+   * - r04
+     - 1623770
+     - placement timing repair
+     - -2.0
+     - -0.007
+     - 0 (ideal clocks)
+     - none
+     - not run
+     - 13,587
+     - r04_placement_rtl_fixes.rst
