@@ -49,7 +49,7 @@ Targets and results
 | Scan | 16 chains within 5% | 16 chains of 1,059 to 1,060 flip-flops (0.1%) | r04 |
 | Size | about 50,000 placed instances | 92,640 | r04 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 1623770 |
-| Coverage | 90% of lines and branches | passed | 4ce6425 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | f2768bb |
 
 Using the repository
 --------------------
