@@ -286,6 +286,11 @@ row-end write first, so the queue drains at least five beats in every
 finds the queue full is dropped, sets the sticky ``STATUS.feedback_overflow``
 bit and adds one to ``FEEDBACK_DROPS``.
 
+A beat must name a row that this block has ended since the session was last
+restarted. The banks are not cleared at power-up, so a beat for a row that
+was never written gives an undefined correction; the first-frame state keeps
+such entries out of the row offset.
+
 Register ring
 -------------
 
@@ -455,6 +460,15 @@ Where requests meet
        two blocks earlier, never by the block just before it
    * - Configuration image and a pixel block arriving together
      - the image is applied before the block's first beat
+   * - Feedback correction for a session whose last block has been decided
+       but whose base QP update still waits for the next block
+     - the correction may land before or after that block's QP step; only
+       the step can differ, so an exact test keeps corrections out of this
+       window
+   * - Two slices closing over budget close together
+     - each overshoot level is held 32 cycles, so slices must close at least
+       32 cycles apart to be counted separately (any slice of two blocks or
+       more does)
 
 Resets
 ------

@@ -164,7 +164,9 @@ After the mode decision of a block of session *s* with estimate E:
    side counts it.
 
 The update of block *k* becomes visible to block *k* + 2 and later
-blocks, never to block *k* + 1, whatever the gaps between them. Block
+blocks, never to block *k* + 1, whatever the gaps between them. Only the
+base QP waits in this way; the slice count, the overshoot, the row estimate
+and the row-end write act at the block itself. Block
 *k*'s QP therefore always rests on the state after block *k* - 2. The
 plan's loop from the level sums of block *n* to the thresholds of block
 *n* + 2 takes 16 cycles at full rate, and with gaps the update waits
