@@ -1,0 +1,107 @@
+Integrating Rustaq-RC
+=====================
+
+Rustaq-RC is one hard block, ``rustaq_rc``. Its hand-off views (GDS, LEF,
+Liberty, netlist, SPEF and the SDC of both modes) come from the flow once
+the block is routed. This note lists what the chip around it must
+provide. The ports and registers themselves
+are in the interface document.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - What the chip drives
+   * - ``clk``
+     - 1.05 GHz, from the north edge near the middle of the block
+   * - ``ring_clk``
+     - 125 MHz, asynchronous to ``clk``, from the north edge
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous, active low, each released at any time; each is
+       synchronized inside in its own domain
+   * - both clocks in scan shift
+     - one 100 MHz shift clock into both ports
+
+A reset of one domain leaves the other running, and the block holds its
+stream readies low until its own logic is out of reset and configured, so
+the chip needs no reset sequencing between the two domains.
+
+Port timing
+-----------
+
+The block's budgets are external delays counted from the mean clock
+arrival at its port registers. The chip's side of each path must fit in
+the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - External delay in the block's SDC
+   * - pixels (``pix_*``)
+     - west
+     - 380 ps
+   * - previous rows (``prev_*``)
+     - west
+     - 430 ps
+   * - decisions (``dec_*``)
+     - east
+     - 430 ps
+   * - write-back (``wb_*``)
+     - east
+     - 520 ps
+   * - bits feedback (``bits_*``)
+     - east
+     - 480 ps
+   * - ring (``ring_in_*``, ``ring_out_*``)
+     - north
+     - 3.6 ns on ``ring_clk``
+   * - every port in scan shift
+     - 
+     - 4.0 ns of the 10 ns shift period
+
+``dec_ready`` and ``wb_ready`` drive the load enables of the output
+registers directly, through one level of logic, so they must arrive as
+early as the budgets say.
+
+What the host must keep to
+--------------------------
+
+- The 360 previous-row words of a block row arrive before that row's first
+  block. A late row stops the pixel stream and can break the decision
+  latency.
+- Bits feedback has no ready. The entropy coder sends at most one beat per
+  session and 64-line row of a frame, and at most 16 beats in any 256
+  cycles.
+- Configuration changes through the ring are exact only while no block is
+  in flight. A session is restarted through ``SESSION_RESTART`` only while
+  it has no block in flight.
+- Slices are whole block rows of one session.
+
+Register ring
+-------------
+
+The block answers ring addresses 0x0400 to 0x04FF and passes every other
+frame on unchanged, one ``ring_clk`` cycle later. It can stand anywhere in
+the chain.
+
+Power
+-----
+
+The supplies are VDD and VSS, reached on the M9 straps. The block's own
+static drop is judged with the supply fed at bump sites on those straps
+at a 40 um pitch per rail, and the chip's grid drop adds to it, so the
+IR-drop limit is shared between the two levels. The nine SRAMs count
+1.5 mW for each single-port and 2.5 mW for each two-port macro.
+
+Test
+----
+
+``test_mode`` forces every unit clock gate on. The 16 scan chains run from
+``scan_in[i]`` to ``scan_out[i]`` and are balanced within 5%; a chain that
+crosses between the clock domains goes through a lockup latch. The scan
+ports are on the north edge.
