@@ -59,3 +59,35 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Routing layers: signals on M2 to M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Corners
+# Every OpenROAD stage loads SS and FF, so that repair sees setup at SS and hold at FF together.
+# The SRAMs' single typical view serves both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# Timing is repaired in clock_repair.tcl, after the SDC is read again against the built tree,
+# which ORFS no longer passes on as SDC_FILE.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# LVT buffers and balanced levels: with RVT buffers and the stock options the clk tree was
+# about 700 ps deep at SS, and with these about 550 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Placement parasitics read setup 25 ps better than global routing did (-37 against -62 ps,
+# and TNS -0.1 against -10 ns), so setup is repaired with a margin to cover the wires.
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Global and detailed routing
+# Repair is done once, after the tree, with the margins above; the route keeps its netlist.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

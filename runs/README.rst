@@ -61,3 +61,13 @@ of macros. Commit is the one whose files the run used.
      - not run
      - 13,587
      - r04_placement_rtl_fixes.rst
+   * - r05
+     - RTL c839008, flow of this record's commit
+     - global route
+     - -61.6
+     - -10.2
+     - 478 endpoints at FF
+     - 0
+     - not finished
+     - 14,708
+     - r05_clock_tree_trial.rst
