@@ -14,20 +14,28 @@ with nine SRAM macros.
 Status
 ------
 
-The base revision is implemented through placement; it is not signed
-off. Specification, reference model, RTL of every unit, testbench,
+The base revision is implemented through placement and is not signed
+off. The specification, reference model, RTL of every unit, testbench,
 constraints for both modes and the flow through detailed placement with
-timing repair are in place, and `signoff run --only lock,design,bench,mutants`
-passes. Open: the clock trees, routing, GDS and the full sign-off run,
-RTL freeze, and the whole metal-only respin (B stepping). The figures below
-come from commit 1623770 unless the row names another; `runs/README.rst`
-lists every run.
+timing repair are in place; `signoff run --only lock,design,bench,mutants`
+and `signoff run --early` on the placed database pass, and so does every
+check of `make ci`. The clock-tree, routing and final stages of the flow
+exist, and a first trial (run r05, on an older RTL) reached global routing
+with no overflow, but with setup and hold still short and the clock
+arrivals of gated and ungated registers spread over about 190 ps.
+
+Open: the clock tree and routing of the current RTL, GDS, the full sign-off
+run in both modes and the project's own scripts (scan shift simulation,
+four-state simulation, SLVT share, idle power, spares, chain balance),
+RTL freeze, and the whole metal-only respin (B stepping). RTL freeze is not
+declared. The figures below come from commit 1623770 unless the row names
+another; `runs/README.rst` lists every run.
 
 The design places about 93,000 instances against the planned 50,000,
 because the transform and the per-session rate-control state are larger
 than the plan assumed; `NUM_QP` is 3, the allowed value nearest that size
-(run r01). The SLVT share, idle power, IR drop, hold at FF and every
-routed figure are not measured yet.
+(run r01). The idle power, IR drop, hold at FF and every routed figure are
+not measured yet.
 
 Targets and results
 -------------------
@@ -36,12 +44,12 @@ Targets and results
 |---|---|---|---|
 | Main clock at SS, setup | 952 ps, no negative slack | placed, ideal clocks: WNS -2.0 ps, TNS -0.007 ns | r04 |
 | Placement trial target | WNS no worse than -48 ps | -2.0 ps | r04 |
-| Hold at FF | no negative slack | not measured (no clock tree yet) | |
+| Hold at FF | no negative slack | current RTL not measured; the r05 trial on older RTL left one endpoint at -25.7 ps after its fixed tree stage | r05 |
 | Throughput | 16 cycles per block | 16.0 (`bench_cycles_per_block`) | bench `workload`, 1623770 |
 | Decision latency | at most 31 cycles | 28 (`bench_decision_latency_cycles`) | bench `workload`, 1623770 |
 | Outline | 1.6:1, 54% starting utilization | 231.9 x 144.7 um (1.603), 54.2% | r04, `make check-floorplan` |
 | Pin sides, macro placement | as planned | 77 of 77 floorplan checks pass | r04, `make check-floorplan` |
-| Signal routing layers | M2 to M7 | set in the flow; not routed yet | |
+| Signal routing layers | M2 to M7 | global route of the r05 trial on M2 to M7 only, no overflow; no detailed route yet | r05 |
 | SLVT share | at most 25% of cells | 0% at placement (5.4% LVT) | r04 |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Static IR drop | at most 2% per rail | not measured | |
@@ -62,7 +70,9 @@ Verilator 5, Icarus Verilog and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (the test command that `.ci/run` calls): model tests, case files, `signoff run --only lock,design,bench,mutants`, then the flow through global placement with its own checks and `signoff run --early` |
-| `make synth`, `make floorplan`, `make place` | flow stages, each saved under `build/rustaq_rc/results` and rerun only when its inputs change |
+| `make synth`, `make floorplan`, `make place` | flow stages through placement, each saved under `build/rustaq_rc/results` and rerun only when its inputs change |
+| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS (not yet run to the end) |
+| `make signoff` | the whole flow, then `signoff run signoff/rustaq_rc.toml` |
 | `make cases` | rewrites `tests/cases` from the reference model |
 | `make unit-sizes` | cells, flip-flops and area of each unit (Yosys, ASAP7 RVT at SS) |
 
@@ -70,7 +80,7 @@ Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file; top `rustaq_rc.sv` |
 | `model/` | bit-accurate reference model and the case generator |
 | `tb/` | self-checking testbench and the SRAM behavioural models |
