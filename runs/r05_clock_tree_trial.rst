@@ -76,5 +76,6 @@ analysed), 28 slew repairs and 5,995 hold cells in place of 11,576.
 Still to do: place the unit gates before global placement so that their
 enable flip-flops are stitched where they stand, balance the port
 registers, and take the tree to detailed routing with the RTL of r04.
-Detailed routing of this database was started but had not finished when
-this record was written, so there is no DRC count, routed timing or GDS.
+Detailed routing of this database was stopped 70% into its first pass
+(after 24 minutes, 26.6 GB, 12,722 interim violations), so there is no
+DRC count, routed timing or GDS.
