@@ -115,7 +115,8 @@ status column says whether the covering test has landed and passed.
        ``ring_rst_n``.
      - low
      - The budget names ``ring_in_*`` and ``ring_out_*``.
-     - sdc check of the first full sign-off run: not run yet
+     - the sdc check of ``signoff run --early`` in CI, on the placed
+       database (passes); the full sign-off run has not run yet
    * - R14
      - ``cells = 100000`` lets the netlist reach 150,000 cells.
      - low
