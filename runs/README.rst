@@ -71,3 +71,13 @@ of macros. Commit is the one whose files the run used.
      - not finished
      - 14,708
      - r05_clock_tree_trial.rst
+   * - r06
+     - 6ecf333
+     - clock tree
+     - -1.04
+     - -0.001
+     - -0.07 ps at FF
+     - none
+     - not run
+     - 14,291 before the repair
+     - r06_clock_tree.rst

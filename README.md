@@ -20,9 +20,11 @@ constraints for both modes and the flow through detailed placement with
 timing repair are in place; `signoff run --only lock,design,bench,mutants`
 and `signoff run --early` on the placed database pass, and so does every
 check of `make ci`. The clock-tree, routing and final stages of the flow
-exist, and a first trial (run r05, on an older RTL) reached global routing
-with no overflow, but with setup and hold still short and the clock
-arrivals of gated and ungated registers spread over about 190 ps.
+exist. A first trial on an older RTL (run r05) reached global routing with
+no overflow; the clock tree of the current RTL (run r06) ends at -1.04 ps
+of setup at SS and -0.07 ps of hold at FF with placement parasitics, but
+the clock is far from balanced (513 ps of skew, the SRAM read clocks the
+latest), and nothing of the current RTL has been routed.
 
 Open: the clock tree and routing of the current RTL, GDS, the full sign-off
 run in both modes and the project's own scripts (scan shift simulation,
@@ -44,7 +46,7 @@ Targets and results
 |---|---|---|---|
 | Main clock at SS, setup | 952 ps, no negative slack | placed, ideal clocks: WNS -2.0 ps, TNS -0.007 ns | r04 |
 | Placement trial target | WNS no worse than -48 ps | -2.0 ps | r04 |
-| Hold at FF | no negative slack | current RTL not measured; the r05 trial on older RTL left one endpoint at -25.7 ps after its fixed tree stage | r05 |
+| Hold at FF | no negative slack | after the clock tree, placement parasitics: -0.07 ps (setup at SS -1.04 ps); not routed | r06 |
 | Throughput | 16 cycles per block | 16.0 (`bench_cycles_per_block`) | bench `workload`, 1623770 |
 | Decision latency | at most 31 cycles | 28 (`bench_decision_latency_cycles`) | bench `workload`, 1623770 |
 | Outline | 1.6:1, 54% starting utilization | 231.9 x 144.7 um (1.603), 54.2% | r04, `make check-floorplan` |
