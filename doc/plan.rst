@@ -436,6 +436,19 @@ ports sit on the north edge.
      - clock entry near the middle, unit clock gates beside the root,
        ring node and registers by the ring pins
 
+The core is sized from the synthesized netlist with its scan flip-flops
+mapped. At ``NUM_QP`` = 3 that is 16,844 um2 of cells and macros (run r04),
+so 54% utilization needs a core of 16,844 / 0.54 = 31,200 um2, and the
+flow's own sizing, which also counts the scan swap, gives 33,565 um2. At
+1.6:1 that is 231.9 x 144.7 um. Each of the 16 scan chains then holds
+16,956 / 16 = 1,060 flip-flops, and chains stitched by placement differ
+by one flip-flop, well inside 5%. Spare groups stand on a grid of 24 um,
+so a point in the middle of a grid square is 12 + 12 = 24 um from the
+nearest group in Manhattan distance, under the 25 um limit; a grid point
+that falls on a macro moves beside it, and every macro channel has a group
+of its own. 77 groups of gates and scan flip-flops come to 288.5 um2, or
+2.2% of the standard-cell area.
+
 The CRC network sits in the west band, since the transform arrays crowd
 the center. Macros sit flush with the core edge, so that no short rows are
 left beside them. The power grid has M1 rails and M2 followpins, M5 and M6
