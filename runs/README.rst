@@ -73,11 +73,11 @@ of macros. Commit is the one whose files the run used.
      - r05_clock_tree_trial.rst
    * - r06
      - 6ecf333
-     - clock tree
-     - -1.04
-     - -0.001
-     - -0.07 ps at FF
-     - none
+     - clock tree, then global route
+     - -1.04 after the tree, -36.4 after global route
+     - -0.001, then -1.83
+     - -0.07 ps at FF after the tree
+     - 0
      - not run
      - 14,291 before the repair
      - r06_clock_tree.rst

@@ -51,6 +51,28 @@ register, and the unit gates' enable flip-flops see their clock up to
 about 530 ps later than the gates they drive. The port registers have
 not been compared with sign-off's limit of 30 ps around their mean.
 
+Global routing of this database (ORFS ``do-5_1_grt``, 12 threads, 7 min
+43 s, repair off by ``SKIP_INCREMENTAL_REPAIR``):
+
+.. code-block:: text
+
+   Layer   Usage (%)    Max H / Max V / Total Overflow
+   M2       49.28%      0 / 0 / 0
+   M3       33.34%      0 / 0 / 0
+   M4       25.05%      0 / 0 / 0
+   M5        5.53%      0 / 0 / 0
+   M6        6.91%      0 / 0 / 0
+   M7        0.19%      0 / 0 / 0
+   [INFO GRT-0018] Total wirelength: 736072 um
+   worst slack max -36.42   tns max -1829.55   (global-route parasitics)
+   max slew violation count 0
+
+So the routing is not congested, and setup at SS loses about 35 ps to the
+global-route parasitics against the placement estimate, which the tree
+stage's 30 ps margin did not hold. Hold at FF after global routing was not
+read.
+
 Next: balance the SRAM clock pins and the unit gates' enable flip-flops
-against the tree, route, and time with extracted parasitics. Not run:
-global and detailed routing of this database, the ``shift`` mode, GDS.
+against the tree, take back the setup that global routing costs, then
+detailed routing and extracted parasitics. Not run: detailed routing of
+this database, the ``shift`` mode, GDS.

@@ -24,7 +24,8 @@ exist. A first trial on an older RTL (run r05) reached global routing with
 no overflow; the clock tree of the current RTL (run r06) ends at -1.04 ps
 of setup at SS and -0.07 ps of hold at FF with placement parasitics, but
 the clock is far from balanced (513 ps of skew, the SRAM read clocks the
-latest), and nothing of the current RTL has been routed.
+latest). Its global route has no overflow but loses setup to -36.4 ps at
+SS; no detailed route of the current RTL exists.
 
 Open: the clock tree and routing of the current RTL, GDS, the full sign-off
 run in both modes and the project's own scripts (scan shift simulation,
@@ -51,7 +52,7 @@ Targets and results
 | Decision latency | at most 31 cycles | 28 (`bench_decision_latency_cycles`) | bench `workload`, 1623770 |
 | Outline | 1.6:1, 54% starting utilization | 231.9 x 144.7 um (1.603), 54.2% | r04, `make check-floorplan` |
 | Pin sides, macro placement | as planned | 77 of 77 floorplan checks pass | r04, `make check-floorplan` |
-| Signal routing layers | M2 to M7 | global route of the r05 trial on M2 to M7 only, no overflow; no detailed route yet | r05 |
+| Signal routing layers | M2 to M7 | global route on M2 to M7 only (M7 0.19% used), no overflow; no detailed route yet | r06 |
 | SLVT share | at most 25% of cells | 0% at placement (5.4% LVT) | r04 |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Static IR drop | at most 2% per rail | not measured | |
