@@ -46,6 +46,8 @@ MACRO_ROLES = [
     ("row statistics", "*u_rate*u_stats_bank*", "fakeram_256x64", 2, "south", {"west", "east"}),
 ]
 SPARE_REACH_UM = 25.0
+SPARE_AREA_PCT = 2.0
+SLVT_SHARE_PCT = 25.0
 PIN_SIDE_OF_ORIENTATION = {"R0": "west", "MY": "east", "MX": "west", "R180": "east"}
 
 failures = []
@@ -240,6 +242,25 @@ def check_spares(block):
         worst = max(worst, nearest)
     check(worst <= SPARE_REACH_UM, f"every cell within {SPARE_REACH_UM:g} um of a spare group (worst {worst:.1f} um)")
 
+    # Spare share of the standard-cell area, taps and fill left out
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_physical_only(inst)]
+    spare_area = sum(area_um2(block, inst) for inst in cells if inst.getName().startswith("spare_"))
+    cell_area = sum(area_um2(block, inst) for inst in cells)
+    share = 100 * spare_area / cell_area
+    check(share >= SPARE_AREA_PCT, f"spare cells {spare_area:.1f} of {cell_area:.1f} um2, {share:.2f}% (at least {SPARE_AREA_PCT:g}%)")
+
+
+def check_threshold_mix(block):
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_physical_only(inst)]
+    flavors = {}
+    for inst in cells:
+        flavor = inst.getMaster().getName().rsplit("_", 1)[-1]
+        flavors[flavor] = flavors.get(flavor, 0) + 1
+    slvt = flavors.get("SL", 0)
+    share = 100 * slvt / len(cells) if cells else math.inf
+    mix = ", ".join(f"{flavor} {count}" for flavor, count in sorted(flavors.items()))
+    check(cells and share <= SLVT_SHARE_PCT, f"SLVT {share:.1f}% of {len(cells)} cells (at most {SLVT_SHARE_PCT:g}%; {mix})")
+
 
 def is_buffer(inst):
     return inst.getMaster().getName().startswith(("BUF", "INV", "HB"))
@@ -363,6 +384,7 @@ def main():
     check_keepouts(block, boxes)
     check_chains(block)
     check_spares(block)
+    check_threshold_mix(block)
     check_start(load_plain(floorplan_path))
     for text in passes:
         print(f"ok    {text}")

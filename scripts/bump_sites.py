@@ -1,0 +1,47 @@
+# Bump sites on the M9 straps, printed as signoff power sources (openroad -python)
+import sys
+
+import odb
+
+BUMP_PITCH_UM = 40.0
+LAYER = "M9"
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+die_height = (die.yMax() - die.yMin()) / dbu
+
+
+def strap_centers(net_name):
+    centers = []
+    for special_wire in block.findNet(net_name).getSWires():
+        for wire in special_wire.getWires():
+            if wire.isVia() or wire.getTechLayer().getName() != LAYER:
+                continue
+            centers.append(((wire.xMin() + wire.xMax()) / 2 / dbu, wire.yMin() / dbu, wire.yMax() / dbu))
+    return sorted(centers)
+
+
+# One bump per rail every 40 um along and across the straps
+# VSS bumps sit half a pitch off the VDD ones in both directions, as in a staggered array.
+sites = {}
+for net_name, phase in (("VDD", 0.0), ("VSS", 0.5)):
+    straps = strap_centers(net_name)
+    if not straps:
+        sys.exit(f"no {LAYER} straps on {net_name}")
+    columns = straps[0::2] if phase == 0.0 else straps[1::2]
+    center = die.yMin() / dbu + die_height / 2 + phase * BUMP_PITCH_UM
+    reach = int(die_height // BUMP_PITCH_UM) + 1
+    points = []
+    for x, y_low, y_high in columns:
+        for row in range(-reach, reach + 1):
+            y = center + row * BUMP_PITCH_UM
+            if y_low <= y <= y_high:
+                points.append((x, y))
+    sites[net_name] = points
+
+for net_name, points in sites.items():
+    listed = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
+    print(f"sources.{net_name} = [{listed}]")
