@@ -1,13 +1,15 @@
 # Spare cell groups for the metal-only respin (sourced by global_place.tcl)
 #
-# Groups stand on a grid of at most 24 um pitch over the core, so that no cell is more than
-# 24 um (Manhattan) from one, plus one group in every macro pin channel. A grid point that
+# Groups stand on a grid of at most 20 um pitch over the core, so that no cell is more than
+# 20 um (Manhattan) from one, plus one group in every macro pin channel. A grid point that
 # falls on a macro moves to the nearest free side of it. Each group holds gates and scan
-# flip-flops sized together to about 2% of the standard-cell area. Gate inputs and flip-flop
-# data inputs hang on the group's own tie cell, whose output pin and every input pin are
-# joined above M1, so a respin only cuts and adds wires. Flip-flops take the ungated clock
-# root of their region (ring_clk where most flip-flops nearby are on ring_clk) and join a
-# scan chain in scan_stitch.tcl.
+# flip-flops sized together to about 2% of the standard-cell area at this stage. The grid is
+# finer than the 25 um reach needs, because the clock tree and timing repair add about 12% of
+# cell area after this point, and a 24 um grid left the spares at 1.94% after the tree.
+# Gate inputs and flip-flop data inputs hang on the group's own tie cell, whose output pin and
+# every input pin are joined above M1, so a respin only cuts and adds wires. Flip-flops take
+# the ungated clock root of their region (ring_clk where most flip-flops nearby are on
+# ring_clk) and join a scan chain in scan_stitch.tcl.
 
 # Sourced inside a procedure: these are shared with the procedures below.
 global db dbu macro_boxes core_x0 core_y0 core_x1 core_y1 flop_sites
@@ -22,7 +24,7 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 set spare_share 0.02
-set grid_pitch 24.0
+set grid_pitch 20.0
 set gate_set {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx1 AOI21x1 AOI21x1 OAI21x1 OAI21x1 AOI22x1 OAI22x1 AND2x2 OR2x2 BUFx2}
 
 # Macro boxes with their keep-out, and pin channels
