@@ -2,10 +2,10 @@
 #
 # Groups stand on a grid of at most 20 um pitch over the core, so that no cell is more than
 # 20 um (Manhattan) from one, plus one group in every macro pin channel. A grid point that
-# falls on a macro moves to the nearest free side of it. Each group holds gates and scan
-# flip-flops sized together to about 2% of the standard-cell area at this stage. The grid is
-# finer than the 25 um reach needs, because the clock tree and timing repair add about 12% of
-# cell area after this point, and a 24 um grid left the spares at 1.94% after the tree.
+# falls on a macro moves to the nearest free side of it. Each group holds whole sets of gates
+# and a scan flip-flop, as many as bring the spares to at least 2% of the standard-cell area
+# after the clock tree and timing repair, which add about 12% to it (r06: 77 groups of two
+# sets on a 24 um grid came to 1.94% after the tree).
 # Gate inputs and flip-flop data inputs hang on the group's own tie cell, whose output pin and
 # every input pin are joined above M1, so a respin only cuts and adds wires. Flip-flops take
 # the ungated clock root of their region (ring_clk where most flip-flops nearby are on
@@ -24,6 +24,7 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 set spare_share 0.02
+set later_growth 1.12
 set grid_pitch 20.0
 set gate_set {NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 INVx1 AOI21x1 AOI21x1 OAI21x1 OAI21x1 AOI22x1 OAI22x1 AND2x2 OR2x2 BUFx2}
 
@@ -113,7 +114,7 @@ proc master_area {name} {
 }
 set set_area [expr {[master_area SDFHx1] + [master_area TIELOx1]}]
 foreach gate $gate_set { set set_area [expr {$set_area + [master_area $gate]}] }
-set sets [expr {max(1, int(round($spare_share * $cell_area / ([llength $points] * $set_area))))}]
+set sets [expr {max(1, int(ceil($spare_share * $later_growth * $cell_area / ([llength $points] * $set_area))))}]
 
 # Clock region of each group: the domain of most flip-flops within 12 um
 set clk_net [[$block findBTerm clk] getNet]
