@@ -8,7 +8,7 @@ STAMPS := $(WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan global-place place cts route final signoff layout-picture
+.PHONY: synth floorplan global-place place cts route eco final views signoff own-checks layout-picture
 .PHONY: check-placed check-floorplan early ci-flow FORCE
 
 # Stage inputs
@@ -22,7 +22,9 @@ GLOBAL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/
 DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/config.mk flow/setup.tcl
+ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
+VIEWS_INPUTS := flow/config.mk flow/views.tcl constraints/func.sdc
 
 define stage_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -36,7 +38,9 @@ $(eval $(call stage_stamp,global_place,$(GLOBAL_PLACE_INPUTS)))
 $(eval $(call stage_stamp,detail_place,$(DETAIL_PLACE_INPUTS)))
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stage_stamp,final,$(FINAL_INPUTS)))
+$(eval $(call stage_stamp,views,$(VIEWS_INPUTS)))
 
 # Stages, each saving its databases under $(RESULTS)
 # 1_synth.v is the synthesized netlist under the name that sign-off reads.
@@ -62,9 +66,27 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Timing ECO on the routed database, written where ORFS's fill step would put its database
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -f $@
+
 # Final database, extraction and report, then the GDS
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+
+# Hand-off views: GDS, abstract, timing models at SS and FF, netlist, SPEF, constraints and
+# the spare-cell map
+VIEWS := $(WORK)/views
+$(VIEWS)/rustaq_rc.lef: $(RESULTS)/6_final.gds $(STAMPS)/views.sum
+	rm -rf $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=slow VIEW_DIR=$(abspath $(VIEWS))
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEWS))
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	openroad -python -exit scripts/spare_map.py $(RESULTS)/6_final.odb $(VIEWS)/spare_map.csv
+	test -f $(VIEWS)/rustaq_rc_slow.lib -a -f $(VIEWS)/rustaq_rc_fast.lib -a -f $@
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -72,11 +94,25 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/6_1_fill.odb
 final: $(RESULTS)/6_final.gds
+views: $(VIEWS)/rustaq_rc.lef
 
-# Sign-off of the final layout, into build/signoff/rustaq_rc
-signoff: final
-	signoff run signoff/rustaq_rc.toml
+# Sign-off of the final layout (into build/signoff/rustaq_rc), then the project's own checks.
+# Both run to the end whatever the other gives, and either failing fails the target.
+signoff: final views
+	status=0; \
+	signoff run signoff/rustaq_rc.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_NETLIST := $(RESULTS)/6_final.v
+own-checks: check-final
+
+# Floorplan, scan, spare and threshold-voltage targets on the final layout
+check-final:
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(FINAL_ODB)
 
 # Layout picture from the GDS
 PICTURE ?= $(WORK)/layout.png

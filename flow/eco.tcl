@@ -1,1 +1,67 @@
-# Metal-only respin on the base database, not yet part of the flow
+# Timing ECO on the routed database (make eco), written as ORFS's 6_1_fill.odb
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+# Port budgets of the built tree
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics at both corners
+# The rules are one set for ASAP7, so the same SPEF serves SS and FF.
+set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
+proc slack {min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+proc report_eco_slack {when} {
+    utl::report [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $when [slack max] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack min]]
+}
+
+report_eco_slack Routed
+set setup_before [slack max]
+set hold_before [slack min]
+
+if {$setup_before >= 0 && $hold_before >= 0} {
+    utl::report "No violation: the routed database passes unchanged"
+    write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+
+# Repair on the routed wires
+# Fillers come out so that new and resized cells can be legalized, and the incremental
+# global route gives the changed nets guides for the detailed router.
+remove_fillers
+global_route -start_incremental
+set changed_before [llength [get_cells *]]
+repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+global_route -end_incremental
+utl::report "Cells after repair: [llength [get_cells *]] (were $changed_before)"
+
+# Detailed routing of the changed nets, then fill and supplies again
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+
+# Figures after the ECO
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+report_eco_slack "After the ECO"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -29,7 +29,7 @@ flow_pid=$!
 
 step model /usr/bin/python3 -m pytest -q tests/model
 step cases /usr/bin/python3 model/gen_cases.py --check
-step function signoff run signoff/rustaq_rc.toml --only lock,design,bench,mutants --out build/ci/function -j "$jobs"
+step function signoff run signoff/rustaq_rc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
 
 echo "=== waiting for the flow"
 if wait "$flow_pid"; then
