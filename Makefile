@@ -9,6 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan global-place place cts route eco final views signoff own-checks layout-picture
+.PHONY: check-final scan-shift xcheck
 .PHONY: check-placed check-floorplan early ci-flow FORCE
 
 # Stage inputs
@@ -108,11 +109,20 @@ signoff: final views
 
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_NETLIST := $(RESULTS)/6_final.v
-own-checks: check-final
+own-checks: check-final scan-shift xcheck
 
 # Floorplan, scan, spare and threshold-voltage targets on the final layout
 check-final:
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(FINAL_ODB)
+
+# Gate-level scan shift and four-state reset runs, on the final netlist unless NETLIST names another
+scan-shift: NETLIST ?= $(FINAL_NETLIST)
+scan-shift:
+	python3 scripts/scan_shift.py $(NETLIST)
+
+xcheck: NETLIST ?= $(FINAL_NETLIST)
+xcheck:
+	python3 scripts/xcheck.py $(NETLIST)
 
 # Layout picture from the GDS
 PICTURE ?= $(WORK)/layout.png
