@@ -1,0 +1,95 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input that must fail,
+beside the run on the design that it passes. The bad inputs are copies made
+for the purpose in a scratch folder, never the design itself.
+
+Scan shift (``scripts/scan_shift.py``)
+--------------------------------------
+
+On the clock-tree netlist of 6ecf333 every chain repeats its stream at its
+traced length and parity (chains of 1,059 and 1,060 flip-flops, four of
+them inverting, eight with a lockup latch):
+
+.. code-block:: text
+
+   Trace: 16956 scan flip-flops, 16956 on the chains, 2 s
+   Lengths: 1059 to 1060, spread 0.1%, 63 s in all
+   SCAN SHIFT PASS: 16 chains, 16956 of 16956 scan flip-flops, each chain its traced length and inversion
+
+A copy with the SI pin of flip-flop 501 of chain 5 tied low:
+
+.. code-block:: text
+
+   chain  5:   500 flip-flops, 0 lockup latches, non-inverting, trace ends after \u_levels.g_lane[21].u_lane.normal_low[8]$_DFF_P_: no scan input or scan_out follows: FAIL
+   Scan flip-flops on no chain: 560, first \u_hasher.hash_valid$_SDFF_PN0_, ...
+   SCAN SHIFT FAIL: chain 5 trace, 560 scan flip-flops on no chain
+
+A copy with the SE pin of flip-flop 701 of chain 9 tied low, which leaves
+the trace whole, so that the simulation itself must find it:
+
+.. code-block:: text
+
+   chain  9:  1060 flip-flops, 1 lockup latch, non-inverting, 523 of 1024 samples wrong; best fit delay 993 non-inverting with 45.6% wrong: FAIL
+   SCAN SHIFT FAIL: chain 9 shift
+
+On the synthesized netlist, whose chains are stitched only after
+placement, it fails on every chain ("chain 0 ends after scan_in[0]").
+
+Four-state reset run (``scripts/xcheck.py``)
+--------------------------------------------
+
+The clock-tree netlist and the synthesized netlist both pass, with every
+control output known from the 8th clock edge after reset. A copy in which
+the AND gate that forms the D input of ``u_output.dec_valid`` has its reset
+term tied high:
+
+.. code-block:: text
+
+   XCHECK dec_valid: 490 unknown of 490 samples from edge 8 of its clock, first at edge 8, never high after release: FAIL
+   XCHECK FAIL: dec_valid unknown after reset
+
+Floorplan, spare, scan and threshold-voltage checks (``scripts/check_floorplan.py``)
+-----------------------------------------------------------------------------------
+
+The spare-share check, added in this round, failed on the clock-tree
+database of 6ecf333, whose 77 spare groups came to 1.94% of the cell area
+after the tree (the flow was then changed, see run r08):
+
+.. code-block:: text
+
+   FAIL  spare cells 288.5 of 14848.6 um2, 1.94% (at least 2%)
+   78 passed, 1 failed
+
+The other targets of the same script were seen to fail on copies of the
+clock-tree and floorplan databases of 6ecf333, edited by an OpenROAD Python
+script: ``pix_valid`` moved to the east edge, the SI pin of the 501st
+flip-flop of chain 0 joined to ``scan_in[0]``, and a tenth of the cells
+removed from the floorplan:
+
+.. code-block:: text
+
+   FAIL  every port on its edge and a signal layer: pix_valid on east edge, west expected
+   FAIL  every scan flip-flop in a chain (1060 left out)
+   FAIL  16 chains from scan_in to scan_out: chain 0 forks or stops at scan_in[0] (2 scan loads)
+   FAIL  chain lengths 0 to 1060, spread 106.7%
+   FAIL  starting utilization 50.2% with macros and scan flip-flops
+
+and on a copy in which a third of the RVT cells (the spares aside) were
+swapped for their SLVT twins:
+
+.. code-block:: text
+
+   FAIL  SLVT 28.7% of 99877 cells (at most 25%; L 11311, R 59881, SL 28685)
+
+What these runs leave out
+-------------------------
+
+Neither simulation has delays: shift timing and the lockup latches' timing
+are judged by the ``shift`` mode of sign-off. The scan run uses the
+project's own two-state models of the sequential cells, because Verilator
+evaluates the kit's UDP tables without nonblocking semantics; they were
+compared with the kit's function in small tests only. The four-state run
+holds ``dec_ready`` and ``wb_ready`` low and does not check the outputs
+between the assertion of reset and its 8th clock edge.
