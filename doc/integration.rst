@@ -1,11 +1,38 @@
 Integrating Rustaq-RC
 =====================
 
-Rustaq-RC is one hard block, ``rustaq_rc``. Its hand-off views (GDS, LEF,
-Liberty, netlist, SPEF and the SDC of both modes) come from the flow once
-the block is routed. This note lists what the chip around it must
-provide. The ports and registers themselves
-are in the interface document.
+Rustaq-RC is one hard block, ``rustaq_rc``. This note lists what the chip
+around it must provide. The ports and registers themselves are in the
+interface document.
+
+Hand-off views
+--------------
+
+``make views`` collects the views of the final layout in
+``build/rustaq_rc/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``6_final.gds``
+     - layout; the SRAM macros are abstracts, to be merged with their own GDS
+   * - ``rustaq_rc.lef``
+     - abstract, with the M9 supply straps as pins
+   * - ``rustaq_rc_slow.lib``, ``rustaq_rc_fast.lib``
+     - timing models at SS and FF, each written in a session of its own
+   * - ``6_final.v``
+     - netlist without fill and tap cells
+   * - ``6_final.spef``
+     - parasitics extracted from the routed layout
+   * - ``func.sdc``, ``shift.sdc``
+     - constraints of the functional and scan shift modes
+   * - ``spare_map.csv``
+     - every spare cell with its group, place, clock and whether it is used
+
+The timing models include the clock tree's insertion delay and no source
+latency.
 
 Clocks and resets
 -----------------

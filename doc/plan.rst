@@ -442,12 +442,16 @@ so 54% utilization needs a core of 16,844 / 0.54 = 31,200 um2, and the
 flow's own sizing, which also counts the scan swap, gives 33,565 um2. At
 1.6:1 that is 231.9 x 144.7 um. Each of the 16 scan chains then holds
 16,956 / 16 = 1,060 flip-flops, and chains stitched by placement differ
-by one flip-flop, well inside 5%. Spare groups stand on a grid of 24 um,
-so a point in the middle of a grid square is 12 + 12 = 24 um from the
+by one flip-flop, well inside 5%. Spare groups stand on a grid of 20 um,
+so a point in the middle of a grid square is 10 + 10 = 20 um from the
 nearest group in Manhattan distance, under the 25 um limit; a grid point
 that falls on a macro moves beside it, and every macro channel has a group
-of its own. 77 groups of gates and scan flip-flops come to 288.5 um2, or
-2.2% of the standard-cell area.
+of its own. The finer grid is set by area, not reach. The clock tree and
+repair add about 12% to the cell area after the spares are placed, and a
+24 um grid of 77 groups, 2.19% at placement, came to 1.94% after the tree
+(run r06). Each group therefore holds as many whole sets as reach 2% of
+the expected final area. That gives 104 groups of two sets, 389.7 um2, or
+2.96% of the standard-cell area at placement (run r08).
 
 The CRC network sits in the west band, since the transform arrays crowd
 the center. Macros sit flush with the core edge, so that no short rows are
