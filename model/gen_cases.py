@@ -698,26 +698,32 @@ def basis_block(patterns):
             for r in range(8)]
 
 
-def send_frame(case, session, rows, actions=None):
+def send_frame(case, session, rows, actions=None, breaks=None, gap=0):
     """Send block rows of 8x8 blocks as one frame and slice, with random previous-row words.
 
-    actions maps (row, column) to a call made just before that block.
+    actions maps (row, column) to a call made just before that block. breaks maps a row to a
+    call that sends other traffic ahead of it, and the frame's slice then ends before that row
+    and a new one starts with it. gap puts idle cycles before the first block.
     """
     actions = actions or {}
+    breaks = breaks or {}
     for row_index, row in enumerate(rows):
+        if row_index in breaks:
+            breaks[row_index]()
         words = [case.rng.getrandbits(64) for _ in range(rc.ROW_WORDS)]
         case.rows.append(words)
         case.live_model().previous_row(words)
         for column, block in enumerate(row):
             first = row_index == 0 and column == 0
             last_column = column == len(row) - 1
+            slice_first = column == 0 and (row_index == 0 or row_index in breaks)
+            slice_last = last_column and (row_index == len(rows) - 1 or row_index + 1 in breaks)
             beats = block_beats_of(block)
-            beats[0] |= markers_of(session, frame_first=int(first), slice_first=int(first),
-                                   slice_last=int(last_column and row_index == len(rows) - 1),
-                                   row_last=int(last_column))
+            beats[0] |= markers_of(session, frame_first=int(first), slice_first=int(slice_first),
+                                   slice_last=int(slice_last), row_last=int(last_column))
             if (row_index, column) in actions:
                 actions[(row_index, column)]()
-            case.add_block(beats)
+            case.add_block(beats, gap if first else 0)
 
 
 def case_row_end():
@@ -728,6 +734,7 @@ def case_row_end():
     neighbour = 4
     climber = 12
     levels_session = 10
+    opener = 7
     closing_delays = (9, 10, 11, 12)
     climbing_delays = range(16)
     case.configure(rc.REG_CONTROL, 0x1)
@@ -740,9 +747,10 @@ def case_row_end():
         case.configure(rc.REG_STATS_BASE + session, base)
     case.configure(rc.REG_STATS_BASE + neighbour, chains[5] - 1)
     case.configure(rc.REG_TARGET + climber, 0)
+    case.configure(rc.REG_STATS_BASE + opener, 120)
 
-    def flat_rows(count):
-        return [[flat_block(random_color(case.rng)) for _ in range(width)] for _ in range(count)]
+    def flat_rows(count, blocks=width):
+        return [[flat_block(random_color(case.rng)) for _ in range(blocks)] for _ in range(count)]
 
     def timed(session, actual, delay):
         return lambda: case.feedback(session, 0, actual, mode=FEEDBACK_TIMED, delay=delay)
@@ -776,6 +784,70 @@ def case_row_end():
 
     # The climber passes the fullness threshold only here
     send_frame(case, climber, [[flat_block(random_color(case.rng)) for _ in range(40)]])
+
+    # The levels session sends a frame of eight block rows in two slices, with the opener's
+    # first frame between them, and the row's entry must still get the sum of all eight. Its
+    # actual bits come back equal to that sum, so its next frame starts with offset 0.
+    interrupted = levels_session
+    closing, starting = 0, 2
+
+    def interruption():
+        send_frame(case, opener, flat_rows(9))
+
+    send_frame(case, interrupted, flat_rows(8), breaks={4: interruption})
+    send_frame(case, starting, flat_rows(8))
+
+    # Waiting writes of bank 0. In each of two events, beats read two entries on consecutive
+    # cycles and a row-start read then holds back the first one's write, so the second one waits
+    # in the bank's second slot. In the first event the row-end write of the second one's entry
+    # follows, and its feedback write must be dropped like the single waiting write above. In
+    # the second nothing follows, and the write must land: it carries the actual bits that give
+    # the opener's next frame its offset of +1. The row ahead of each starting block has 30
+    # blocks, so that the previous-row words are in before it ends and the gap alone sets the
+    # row start. With that gap, the delays put the row start two cycles after the second read.
+    wide = 30
+    slot_gap = 82
+    killed_delay = 8
+    written_delay = 53
+
+    def killed_in_second_slot():
+        case.feedback(interrupted, 0, case.row_estimate(interrupted, 0), mode=FEEDBACK_TIMED,
+                      delay=killed_delay)
+        new_estimate = (7 * width + wide) * flat_estimate
+        case.feedback(closing, 0, new_estimate, mode=FEEDBACK_TIMED, delay=killed_delay + 1)
+
+    def written_from_second_slot():
+        case.feedback(starting, 0, case.row_estimate(starting, 0), mode=FEEDBACK_TIMED,
+                      delay=written_delay)
+        case.feedback(opener, 0, 2 * case.row_estimate(opener, 0), mode=FEEDBACK_TIMED,
+                      delay=written_delay + 1)
+
+    send_frame(case, closing, flat_rows(7) + flat_rows(1, wide), actions={(7, wide - 1): killed_in_second_slot})
+    send_frame(case, starting, flat_rows(1, wide), gap=slot_gap)
+    send_frame(case, closing, flat_rows(1), actions={(0, 0): written_from_second_slot}, gap=slot_gap)
+
+    # The opener's frames of nine block rows leave row 1 open, and its second frame flushes it to
+    # the row's own entry. The flushed estimate comes back as the row's actual bits, so block row
+    # 8 starts with offset 0 only if the flush reached that entry. The offset of +1 of the first
+    # eight block rows belongs to the opener alone: every other session then sends a block row
+    # whose start reads nothing and keeps offset 0, the interrupted session last because its
+    # start reads its entry.
+    def other_sessions():
+        for session in range(16):
+            if session not in (opener, interrupted):
+                send_frame(case, session, flat_rows(1))
+        send_frame(case, interrupted, flat_rows(1))
+
+    def flushed_row_back():
+        case.feedback(opener, 1, case.row_estimate(opener, 1))
+
+    send_frame(case, opener, flat_rows(9), actions={(0, 1): flushed_row_back}, breaks={8: other_sessions})
+
+    offsets = {}
+    for beats, result in zip(case.blocks, case.results):
+        offsets.setdefault(rc.block_markers(beats[0]).session, []).append(result.row_offset)
+    assert offsets[opener][-18:] == [1] * 16 + [0, 0], "row_end: the opener's offsets are not +1 then 0"
+    assert offsets[interrupted][-2:] == [0, 0], "row_end: the interrupted session's offset is not 0"
 
     for beats, result in zip(case.blocks, case.results):
         if rc.block_markers(beats[0]).session in chains:

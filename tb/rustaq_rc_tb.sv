@@ -6,7 +6,7 @@ module rustaq_rc_tb;
 
   localparam int MAX_CONFIG = 512;
   localparam int MAX_BEATS = 32768;
-  localparam int MAX_PREV = 65536;
+  localparam int MAX_PREV = 131072;
   localparam int MAX_FEEDBACK = 2048;
   localparam int MAX_GAPS = 1024;
   localparam int MAX_BLOCKS = 2048;
@@ -1246,6 +1246,17 @@ module rustaq_rc_tb;
 
     // Long stalls, enough to fill the decision FIFO and the write-back buffer
     stall_output(1'b1, 72, 3000);
+
+    // Full decision FIFO drained with dec_ready high one cycle in three, so that reads ahead
+    // of the output keep meeting a prefetch buffer that stops emptying
+    step = 0;
+    repeat (240) begin
+      @(negedge clk);
+      dec_ready = (step % 3) == 0;
+      step++;
+    end
+    @(negedge clk);
+    dec_ready = 1'b1;
     repeat (100) @(negedge clk);
     stall_output(1'b0, 16, 1500);
     repeat (100) @(negedge clk);
