@@ -22,7 +22,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/setup.tcl flow/scan.tcl flow/floorplan.t
 GLOBAL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl
 DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl constraints/func.sdc
-ROUTE_INPUTS := flow/config.mk flow/setup.tcl
+ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
 ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
 VIEWS_INPUTS := flow/config.mk flow/views.tcl constraints/func.sdc
@@ -65,7 +65,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl) do-5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, written where ORFS's fill step would put its database
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
