@@ -482,7 +482,9 @@ Main reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - ``pix_ready``, ``prev_ready``, ``dec_valid`` and ``wb_valid`` are low
-  from the assertion, and bits beats are ignored.
+  from the first rising edge of ``clk`` after the assertion, and bits
+  beats are ignored. Before the first reset after power-up these outputs
+  are unknown.
 - Blocks in flight, buffered pixels, both previous-row buffers, queued
   feedback and waiting decision and write-back words are dropped. No
   partial decision or write-back word ever leaves.

@@ -432,10 +432,11 @@ module rustaq_rc_tb;
     if (prev_taken) begin
       pass_prev = pass_prev + 1;
     end
-    if (dec_valid === 1'b1 && dec_ready) begin
+    // Outputs are judged once the power-on reset has acted, since a netlist starts from any state
+    if (reset_checks_armed && dec_valid === 1'b1 && dec_ready) begin
       check_decision();
     end
-    if (wb_valid === 1'b1 && wb_ready) begin
+    if (reset_checks_armed && wb_valid === 1'b1 && wb_ready) begin
       check_writeback();
     end
   end
