@@ -287,7 +287,9 @@ finds the queue full is dropped, sets the sticky ``STATUS.feedback_overflow``
 bit and adds one to ``FEEDBACK_DROPS``.
 
 A beat must name a row that this block has ended since the session was last
-restarted. The banks are not cleared at power-up, so a beat for a row that
+restarted. A row that a frame leaves open ends only when the decision of the
+session's next frame_first block is made, so a beat for it must wait until
+that decision has left on ``dec_data``. The banks are not cleared at power-up, so a beat for a row that
 was never written gives an undefined correction; the first-frame state keeps
 such entries out of the row offset.
 

@@ -192,8 +192,9 @@ bits 63 to 40 are zero.
   block row that is 7 modulo 8 the entry is written with that sum as
   estimate and zero as actual. A row that a frame leaves open (the last,
   partial row of a 1080p frame) is written the same way when the
-  session's next frame_first block arrives, ahead of that block's
-  row-start read.
+  session's next frame_first block is decided. When that block starts
+  the same row, its row-start offset is zero without a read, since the
+  written word has zero actual bits.
 - Feedback: a bits beat for session *s* and row *r* reads entry
   STATS_BASE[s] + r, adds actual - estimate to F[s] (saturated), and
   writes the entry back with the beat's actual bits.

@@ -636,6 +636,8 @@ def case_feedback_burst():
     case = CaseBuilder("feedback_burst", "a burst of 16 feedback beats against block updates", 606)
     # Only session 15 has block updates near the burst, and it stays well inside the
     # threshold, so the even sessions can be pushed past it without an order dependence.
+    # The burst waits for the decision of the block before it, because session 15's row 0
+    # of the first frame is written only when its second frame's first block is decided.
     threshold = 40000
     case.configure(rc.REG_FULLNESS_THRESHOLD, threshold)
     for session in range(16):
@@ -651,7 +653,7 @@ def case_feedback_burst():
             else:
                 steps = 1 if session % 4 == 0 else 2
                 actual = estimate + steps * threshold + 2000 - fullness
-            case.feedback(session, 0, actual, mode=FEEDBACK_BURST)
+            case.feedback(session, 0, actual, mode=FEEDBACK_TIMED)
 
     for video in videos:
         case.send_slice(video, 1)
