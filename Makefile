@@ -102,9 +102,11 @@ views: $(VIEWS)/rustaq_rc.lef
 
 # Sign-off of the final layout (into build/signoff/rustaq_rc), then the project's own checks.
 # Both run to the end whatever the other gives, and either failing fails the target.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: final views
 	status=0; \
-	signoff run signoff/rustaq_rc.toml || status=1; \
+	signoff run signoff/rustaq_rc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
