@@ -81,3 +81,13 @@ of macros. Commit is the one whose files the run used.
      - not run
      - 14,291 before the repair
      - r06_clock_tree.rst
+   * - r07
+     - 6ecf333 (flow equal to 63f889e)
+     - detailed route, stopped 50% into its second pass
+     - as r06
+     - as r06
+     - as r06
+     - 0
+     - 31,569 after the first pass
+     - as r06
+     - r07_detailed_route_trial.rst
