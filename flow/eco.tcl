@@ -38,17 +38,45 @@ if {$setup_before >= 0 && $hold_before >= 0} {
 }
 
 # Repair on the routed wires
-# Fillers come out so that new and resized cells can be legalized, and the incremental
-# global route gives the changed nets guides for the detailed router.
+# Fillers come out so that new and resized cells can be legalized. The repair works on
+# placement parasitics, because a routed database has no global routes for the resizer to
+# rebuffer along (RSZ-0074); the extracted figures below judge the result.
 remove_fillers
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
 global_route -start_incremental
-set changed_before [llength [get_cells *]]
-repair_timing -setup -setup_margin 5 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -verbose
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
+
+# A repair that can't be legalized is dropped, and the routed database passes unchanged
+if {[catch {detailed_placement} message]} {
+    utl::warn FLW 931 "ECO dropped: the repaired cells could not be legalized ($message)"
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+
+# Wires of every net on a new, moved or resized cell are routed again
+set changed_nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
+    }
+}
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+utl::report "ECO: [dict size $changed_nets] nets to route again"
 global_route -end_incremental
-utl::report "Cells after repair: [llength [get_cells *]] (were $changed_before)"
 
 # Detailed routing of the changed nets, then fill and supplies again
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
