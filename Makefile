@@ -9,7 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan global-place place cts route eco final views signoff own-checks layout-picture
-.PHONY: check-final scan-shift xcheck
+.PHONY: check-final scan-shift xcheck idle-power
 .PHONY: check-placed check-floorplan early ci-flow FORCE
 
 # Stage inputs
@@ -112,7 +112,7 @@ signoff: final views
 
 FINAL_ODB := $(RESULTS)/6_final.odb
 FINAL_NETLIST := $(RESULTS)/6_final.v
-own-checks: check-final scan-shift xcheck
+own-checks: check-final scan-shift xcheck idle-power
 
 # Floorplan, scan, spare and threshold-voltage targets on the final layout
 check-final:
@@ -126,6 +126,12 @@ scan-shift:
 xcheck: NETLIST ?= $(FINAL_NETLIST)
 xcheck:
 	python3 scripts/xcheck.py $(NETLIST)
+
+# Idle against full-load standard-cell power, on the final netlist and SPEF unless named
+idle-power: NETLIST ?= $(FINAL_NETLIST)
+idle-power: SPEF ?= $(RESULTS)/6_final.spef
+idle-power:
+	python3 scripts/idle_power.py $(NETLIST) $(if $(SPEF),--spef $(SPEF))
 
 # Layout picture from the GDS
 PICTURE ?= $(WORK)/layout.png

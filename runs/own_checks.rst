@@ -83,6 +83,48 @@ swapped for their SLVT twins:
 
    FAIL  SLVT 28.7% of 99877 cells (at most 25%; L 11311, R 59881, SL 28685)
 
+Idle power (``scripts/idle_power.py``)
+--------------------------------------
+
+The bench's ``workload`` run on the clock-tree netlist of 6ecf333 in
+Verilator, with a SAIF of each window (full load from the release of
+``rst_n`` to ``idle_start_ns``, idle from there to ``idle_end_ns``), read
+into OpenSTA with the TT Liberty and no parasitics. The design itself
+fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - ns
+     - Annotated pins
+     - Standard-cell power
+     - Of which clock network
+   * - full load
+     - 38.1 to 21,443.8
+     - 98.84%
+     - 30.545 mW
+     - 10.968 mW
+   * - idle
+     - 21,443.8 to 23,393.5
+     - 98.84%
+     - 7.470 mW
+     - 4.067 mW
+
+.. code-block:: text
+
+   IDLE POWER FAIL idle power is 24.5% of full load, above 15%
+
+In idle the rate controller draws 2.61 mW, as much as under load, because
+its 1,970 flip-flops run on the ungated root: the RTL has unit gates on the
+hasher, palette, transform, levels and mode, but none on the rate
+controller's block path, which the specification gives one. The clock tree
+takes 3.57 mW. A copy of the netlist with the test enable of every unit
+gate tied high, so that no gate closes, reads 62.6% (19.523 of 31.167 mW),
+so the figure follows the gating. Probe inputs with a SAIF cut to 40% of
+the pins and a SPEF with a renamed net failed too (annotation 0.402, and
+OpenSTA warning 1650).
+
 What these runs leave out
 -------------------------
 
@@ -92,4 +134,7 @@ project's own two-state models of the sequential cells, because Verilator
 evaluates the kit's UDP tables without nonblocking semantics; they were
 compared with the kit's function in small tests only. The four-state run
 holds ``dec_ready`` and ``wb_ready`` low and does not check the outputs
-between the assertion of reset and its 8th clock edge.
+between the assertion of reset and its 8th clock edge. The idle power
+figures are zero-delay (no glitch power), at TT only, with the SRAMs left
+out; the window module stops each run at the end of its window, so the
+bench's closing register reads are not made in those two runs.
