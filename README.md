@@ -9,58 +9,53 @@ with a QP for every block, and keeps up to sixteen game sessions within
 their slice budgets. It is one flat ASAP7 block, `rustaq_rc`, at 1.05 GHz
 with nine SRAM macros.
 
-![Placed design, units in color (run r04)](runs/r04_placed.png)
+![Routed design, units in color, SRAMs in grey (run r08)](runs/r08_routed.png)
 
 Status
 ------
 
-The base revision is implemented through placement and is not signed
-off. The specification, reference model, RTL of every unit, testbench,
-constraints for both modes and the flow through detailed placement with
-timing repair are in place; `signoff run --only lock,design,bench,mutants`
-and `signoff run --early` on the placed database pass, and so does every
-check of `make ci`. The clock-tree, routing and final stages of the flow
-exist. A first trial on an older RTL (run r05) reached global routing with
-no overflow; the clock tree of the current RTL (run r06) ends at -1.04 ps
-of setup at SS and -0.07 ps of hold at FF with placement parasitics, but
-the clock is far from balanced (513 ps of skew, the SRAM read clocks the
-latest). Its global route has no overflow but loses setup to -36.4 ps at
-SS; no detailed route of the current RTL exists.
+The base revision is placed, clock-tree built and detailed-routed with no
+router violation (run r08, a clean checkout of 84b1aa1 for the stages
+through routing), and is not signed off. Sign-off was run on the routed
+database before the ECO (every check; the figures below): lock, design,
+bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
+placement, macros, routing, parasitics, corners, power, sdc, constrained,
+exceptions and goals pass. Setup, hold, clock skew at the port
+registers, clock slew, supply connection of the repair cells, port
+buffers on the scan inputs, the RTL comparison and IR fail, and DRC and
+LVS could not run without a GDS. Each miss stands in `signoff/pending`.
+The scripted ECO was still routing at the end of the session, so no GDS,
+final sign-off or `runs/signoff.csv` exists yet. The respin trial has
+not been run.
 
-Open: the clock tree and routing of the current RTL, GDS, the full sign-off
-run in both modes and the project's own scripts (scan shift simulation,
-four-state simulation, SLVT share, idle power, spares, chain balance),
-RTL freeze, and the whole metal-only respin (B stepping). RTL freeze is not
-declared. The figures below come from commit 1623770 unless the row names
-another; `runs/README.rst` lists every run.
+RTL freeze
+----------
 
-The design places about 93,000 instances against the planned 50,000,
-because the transform and the per-session rate-control state are larger
-than the plan assumed; `NUM_QP` is 3, the allowed value nearest that size
-(run r01). The idle power, IR drop, hold at FF and every routed figure are
-not measured yet.
+The RTL is frozen at commit the commit that carries this README: `rtl/` has not changed since
+6ecf333, and every run from r06 on is built from it. From here an RTL
+change needs a reason from a report, a review or a failing test, written
+in its commit message. The first such change is already known: the idle
+power check fails because the rate controller's block path has no unit
+clock gate, which the specification gives it (`runs/own_checks.rst`).
 
 Targets and results
 -------------------
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, setup | 952 ps, no negative slack | placed, ideal clocks: WNS -2.0 ps, TNS -0.007 ns | r04 |
-| Placement trial target | WNS no worse than -48 ps | -2.0 ps | r04 |
-| Hold at FF | no negative slack | after the clock tree, placement parasitics: -0.07 ps (setup at SS -1.04 ps); not routed | r06 |
-| Throughput | 16 cycles per block | 16.0 (`bench_cycles_per_block`) | bench `workload`, 1623770 |
-| Decision latency | at most 31 cycles | 28 (`bench_decision_latency_cycles`) | bench `workload`, 1623770 |
-| Outline | 1.6:1, 54% starting utilization | 231.9 x 144.7 um (1.603), 54.2% | r04, `make check-floorplan` |
-| Pin sides, macro placement | as planned | 77 of 77 floorplan checks pass | r04, `make check-floorplan` |
-| Signal routing layers | M2 to M7 | global route on M2 to M7 only (M7 0.19% used), no overflow; no detailed route yet | r06 |
-| SLVT share | at most 25% of cells | 0% at placement (5.4% LVT) | r04 |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Static IR drop | at most 2% per rail | not measured | |
-| Spare cells | 2% of cell area, every instance within 25 um | 77 groups, 288.5 um2 (2.19%), worst reach 19.7 um after placement | r04 |
-| Scan | 16 chains within 5% | 16 chains of 1,059 to 1,060 flip-flops (0.1%) | r04 |
-| Size | about 50,000 placed instances | 92,640 | r04 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | 1623770 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 98.6% of branches | f2768bb |
+| Setup at SS | no negative slack | -26.4 ps, 2 endpoints (routed, before the ECO) | r08 |
+| Hold at FF, func / shift | no negative slack | -56.3 ps / -200 ps (routed, before the ECO) | r08 |
+| Detailed route | no violation | 0 after 7 passes, 2 h 25 min, 35.8 GB | r08 |
+| Throughput | 16 cycles per block | 16 | bench `workload` |
+| Decision latency | at most 31 cycles | 28 | bench `workload` |
+| Port-register clock spread | 5% of the period (47.6 ps) | 84.9 ps at SS | r08 |
+| Idle standard-cell power | at most 15% of full load | 24.5% (clock-tree netlist) | `runs/own_checks.rst` |
+| Static IR drop | at most 2% per rail | not counted (repair cells unconnected) | r08 |
+| Spare cells | 2% of cell area, 25 um reach | 104 groups, 2.96% at placement, worst reach 20.1 um | r08 |
+| Scan | 16 chains within 5% | 1,059 to 1,060 (r06); scan shift passes on every chain | r06 |
+| SLVT share | at most 25% | 0% | r06 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 7264f97 |
+| Coverage | 90% of lines and branches | 99.6% / 98.6% | 7264f97 |
 
 Using the repository
 --------------------
@@ -68,27 +63,33 @@ Using the repository
 The project needs these tools, all installed on the ASAP7 flow machine:
 `signoff` (the sign-off command, which judges every result),
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog and Python 3 with pytest.
+KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command that `.ci/run` calls): model tests, case files, `signoff run --only lock,design,bench,mutants`, then the flow through global placement with its own checks and `signoff run --early` |
-| `make synth`, `make floorplan`, `make place` | flow stages through placement, each saved under `build/rustaq_rc/results` and rerun only when its inputs change |
-| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS (not yet run to the end) |
-| `make signoff` | the whole flow, then `signoff run signoff/rustaq_rc.toml` |
+| `make ci` | the landing checks (the test command that `.ci/run` calls): model tests, case files, `signoff run --only lock,design,bench,coverage,mutants`, then the flow through global placement with its own checks and `signoff run --early` |
+| `make synth`, `make floorplan`, `make place` | flow stages through placement, each saved under `build/rustaq_rc/results` and rerun only when the content of its inputs changes |
+| `make cts`, `make route` | clock trees with timing repair, then global and detailed routing with fill cells |
+| `make eco` | the timing ECO on the routed database (extraction, then repair and incremental routing only where setup at SS or hold at FF fails) |
+| `make final`, `make views` | final report and GDS, then the hand-off views in `build/rustaq_rc/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
+| `make signoff` | everything above from a clean checkout, then `signoff run signoff/rustaq_rc.toml` and the project's own checks (`make own-checks`: floorplan, scan, spare and SLVT targets on the final layout, scan shift, four-state reset run, idle power); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make cases` | rewrites `tests/cases` from the reference model |
 | `make unit-sizes` | cells, flip-flops and area of each unit (Yosys, ASAP7 RVT at SS) |
 
-`build/` is scratch; nothing in it is committed.
+`build/` is scratch; nothing in it is committed. A whole `make signoff`
+takes about three hours on 8 threads and needs about 35 GB of memory for
+detailed routing.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification (`plan.rst`), interface and registers (`interface.rst`), integration notes (`integration.rst`), review table (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file; top `rustaq_rc.sv` |
 | `model/` | bit-accurate reference model and the case generator |
-| `tb/` | self-checking testbench and the SRAM behavioural models |
+| `tb/` | self-checking testbench, the SRAM behavioural models, the gate-level scan and reset benches, the power-window module |
 | `tests/` | model tests and the generated cases that the bench replays |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | synthesis, floorplan, power grid, spares, scan and placement scripts for OpenROAD-flow-scripts |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `runs/` | run table and records |
+| `flow/` | synthesis, scan, floorplan, power grid, spares, placement, clock, routing, ECO and view scripts for OpenROAD-flow-scripts |
+| `scripts/` | the project's own checks, CI, pictures and helpers |
+| `signoff/` | sign-off configuration, the specification's limits and the open items (`pending`) |
+| `eco/` | the scratch respin trial on the base database |
+| `runs/` | run table, run records and the sign-off figures |
