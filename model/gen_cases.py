@@ -559,6 +559,56 @@ def case_slice_switch():
     return case
 
 
+def noise_video(rng, session, width_blocks, height_rows, amplitude):
+    """One frame of noise of the given amplitude on every component around mid-grey."""
+    picture = Picture(width_blocks, height_rows, (512, 512, 512))
+    for y in range(8 * height_rows):
+        for x in range(8 * width_blocks):
+            picture.put(x, y, tuple(clamp_sample(512 + rng.randrange(-amplitude, amplitude + 1)) for _ in range(3)))
+    return Video(session, [picture, picture])
+
+
+def clamp_sample(value):
+    return min(1023, max(0, value))
+
+
+def case_sessions():
+    case = CaseBuilder("sessions", "every session at its own target, QPs spread over the rate shifts", 909)
+
+    # Sessions 3 and 15 keep the reset TARGET of 256, and the others get a few bits each. The
+    # noise sessions aim at 290 to 320 bits, so that near their settled QP the bit sums have
+    # bit 6 clear. The restart after QP_LIMITS starts every session at the new initial QP.
+    targets = dict(zip([s for s in range(16) if s not in (3, 15)],
+                       [0x011, 0x0A2, 0x144, 0x388, 0x610, 0xC20, 0x841, 0x482, 0x2C4, 0x108, 0x050, 0x0A0,
+                        0xF0F, 0x5A5]))
+    amplitudes = dict(zip((1, 4, 6, 9, 11, 13), (12, 30, 70, 150, 300, 511)))
+    for i, session in enumerate(amplitudes):
+        targets[session] = 290 + 6 * i
+    case.configure(rc.REG_QP_LIMITS, 0 | 51 << 8 | 26 << 16)
+    case.configure(rc.REG_FULLNESS_THRESHOLD, 128)
+    for session, target in targets.items():
+        case.configure(rc.REG_TARGET + session, target)
+    case.configure(rc.REG_SESSION_RESTART, 0xFFFF)
+
+    videos = []
+    for session in range(16):
+        if session in amplitudes:
+            video = noise_video(case.rng, session, 6, 6, amplitudes[session])
+        else:
+            video = desktop_video(case.rng, session, 6, 6, 1)
+        video.zero_first_previous = True
+        videos.append(video)
+    for _ in range(6):
+        for video in videos:
+            case.send_slice(video, 1)
+
+    for shift in range(3):
+        chosen = [r for r in case.results
+                  if r.decision.mode == rc.MODE_TRANSFORM and min(r.qp_block + 1, rc.QP_LIMIT) >> 3 == shift]
+        assert len(chosen) >= 10, f"sessions: too few transform blocks at rate shift {shift}"
+    return case
+
+
 def block_cost_terms(block, qp_block):
     beats = block_beats_of(block)
     magnitudes = [m for samples in rc.block_components(beats) for m in rc.component_magnitudes(samples)]
@@ -862,6 +912,7 @@ CASES = (
     case_reset_base,
     case_idle_wake,
     case_slice_switch,
+    case_sessions,
     case_palette,
     case_feedback_burst,
     case_rows_1080p,

@@ -1106,6 +1106,33 @@ module rustaq_rc_tb;
     check_status_registers();
   endtask
 
+  // Both resets again as at power-on, with the bench's record of earlier traffic cleared
+  task automatic fresh_start();
+    event_count = 0;
+    ring_window_count = 0;
+    main_window_count = 0;
+    overshoot_zone = 1'b0;
+    ties_since_main_reset = 0;
+    expected_overflow = 1'b0;
+    drops_low = 0;
+    drops_high = 0;
+    feedback_queue.delete();
+    @(negedge ring_clk);
+    startup();
+  endtask
+
+  // Two sessions at far-apart targets, then every session at its own target
+  task automatic test_slice_switch();
+    test_case("slice_switch");
+    if (!load_case("sessions")) return;
+    fresh_start();
+    configure();
+    start_pass();
+    run_traffic();
+    end_pass();
+    check_status_registers();
+  endtask
+
   // A configuration transfer without restart bits, during the first idle gap, must leave every session as it was
   task automatic rewrite_in_gap();
     int block;
@@ -1599,7 +1626,7 @@ module rustaq_rc_tb;
     case (test_name)
       "workload": test_workload();
       "idle_wake": test_idle_wake();
-      "slice_switch": test_case("slice_switch");
+      "slice_switch": test_slice_switch();
       "palette": test_palette();
       "feedback_burst": test_case("feedback_burst");
       "rows_1080p": test_case("rows_1080p");
