@@ -335,6 +335,23 @@ and is never lost. The port registers, the feedback queue, the enable
 flip-flops and the crossing receivers are clocked from the ungated root.
 ``ring_clk`` feeds a small tree in the ring region.
 
+In scan shift one clock drives both ports, so the paths between the two
+domains are timed as paths of one clock. The ``ring_clk`` tree is much
+shallower than the ``clk`` tree (about 155 against 343 ps of mean register
+arrival at FF after the tree), and its root therefore gets a delay line of
+buffers until both mean arrivals agree. In the functional mode the delay
+line only moves the ring ports' reference, because their budgets count
+from the mean arrival.
+
+The port registers must see the clock within 5% of the period (47.6 ps)
+of the mean arrival of ``clk``. Synthesis gives every enable shared by
+eight flip-flops or more its own clock gate, and the registers behind such
+a gate sit about 60 ps late. The ECO stage moves each such gate one buffer
+nearer the root until its port registers are within 36 ps, and an SRAM
+whose clock pins hang on a register leaf gets a buffer of its own beside
+the macro, so that the long wire to the macro's pins does not slow the
+leaf's clock edge.
+
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the port and act through
 a two-stage synchronizer in their own domain. Every other reset is
 synchronous, because no ASAP7 scan flip-flop has an asynchronous reset,

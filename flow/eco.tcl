@@ -1,7 +1,8 @@
-# Timing ECO on the routed database (make eco), written as ORFS's 6_1_fill.odb
+# Timing and clock ECO on the routed database (make eco), written as ORFS's 6_1_fill.odb
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Port budgets of the built tree
 set ::clock_tree_built 1
@@ -10,13 +11,16 @@ set_propagated_clock [all_clocks]
 
 # Extracted parasitics at both corners
 # The rules are one set for ASAP7, so the same SPEF serves SS and FF.
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+proc read_extracted {name} {
+    set spef $::env(RESULTS_DIR)/$name.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
 }
+read_extracted 5_4_eco_before
 
 proc slack {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
@@ -25,22 +29,21 @@ proc report_eco_slack {when} {
     utl::report [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $when [slack max] \
         [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack min]]
 }
-
 report_eco_slack Routed
-set setup_before [slack max]
-set hold_before [slack min]
 
-if {$setup_before >= 0 && $hold_before >= 0} {
-    utl::report "No violation: the routed database passes unchanged"
-    write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    exit
+# Clock arrivals as extracted, to correct the placement estimates used while editing
+set_wire_rc -clock -layer M5
+set port_registers {}
+foreach inst [port_registers] {
+    if {[clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] clk slow] ne ""} { lappend port_registers $inst }
 }
+set extracted [port_register_arrivals $port_registers clk]
+set ring_extracted [mean_clock_arrival ring_clk fast]
 
-# Repair on the routed wires
-# Fillers come out so that new and resized cells can be legalized. The repair works on
-# placement parasitics, because a routed database has no global routes for the resizer to
-# rebuffer along (RSZ-0074); the extracted figures below judge the result.
+# Edits on placement parasitics
+# Fillers come out so that new and resized cells can be legalized. A routed database has no
+# global routes for the resizer to rebuffer along (RSZ-0074), so every edit below is judged on
+# placement parasitics and the extracted figures at the end judge the result.
 remove_fillers
 set block [ord::get_db_block]
 set before {}
@@ -49,17 +52,63 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 estimate_parasitics -placement
+set estimated [port_register_arrivals $port_registers clk]
+set ring_estimated [mean_clock_arrival ring_clk fast]
+
+# Clock-pin slew, 60 ps at TT
+# The pins that sign-off found over the limit (74 ps at TT, routed r08) read about 100 ps at SS
+# on placement estimates, so the bar here is 80 ps at SS.
+repair_clock_slew 80.0
+
+# Port registers within 5% of the period of the mean arrival, with a margin for the wires
+balance_port_registers $port_registers clk $extracted $estimated 36.0
+
+# ring_clk delay line
+# In shift mode one tester clock drives clk and ring_clk, so their crossing paths are timed
+# together. The ring tree is much shallower than the clk tree, and its registers would be
+# clocked about 190 ps early at FF, so its root gets buffers until both mean arrivals agree.
+set clk_arrival [expr {[mean_clock_arrival clk fast] + [dict get $extracted mean fast] - [dict get $estimated mean fast]}]
+set ring_target [expr {$clk_arrival - $ring_extracted + $ring_estimated}]
+utl::report [format "Mean arrival at FF before the delay line, as extracted: clk %.1f ps, ring_clk %.1f ps" \
+    $clk_arrival $ring_extracted]
+set delay_buffers [delay_clock_root ring_clk $ring_target BUFx4_ASAP7_75t_L]
+utl::report [format "ring_clk delay line: %d buffers, estimated mean arrival at FF %.1f ps for %.1f ps" \
+    $delay_buffers [mean_clock_arrival ring_clk fast] $ring_target]
+
+# A buffer at every data port
+buffer_open_ports BUFx2_ASAP7_75t_R
+estimate_parasitics -placement
+
+# Setup at SS, then hold at FF, in the functional mode
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -verbose
 
-# A repair that can't be legalized is dropped, and the routed database passes unchanged
-if {[catch {detailed_placement} message]} {
-    utl::warn FLW 931 "ECO dropped: the repaired cells could not be legalized ($message)"
-    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
-    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    exit
+# Hold in shift mode
+# The functional SDC leaves hold between the clocks unchecked, because they are asynchronous
+# there. For shift, those checks come back and the test controls are held as the shift SDC
+# holds them; the clock edges coincide at zero in both modes, so the hold checks are the
+# shift mode's. The functional constraints are restored afterwards.
+set crossings {{clk ring_clk} {ring_clk clk}}
+foreach pair $crossings {
+    unset_path_exceptions -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
 }
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+utl::report [format "Shift mode before repair: hold %.1f ps" [slack min]]
+repair_timing -hold -hold_margin 5 -verbose
+utl::report [format "Shift mode after repair: hold %.1f ps" [slack min]]
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach pair $crossings {
+    set_false_path -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
+}
+repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
+report_eco_slack "Repaired, placement parasitics"
+
+# A repair that can't be legalized stops the stage
+if {[catch {detailed_placement} message]} {
+    utl::error FLW 931 "ECO cells could not be legalized: $message"
+}
+check_placement -verbose
 
 # Wires of every net on a new, moved or resized cell are routed again
 set changed_nets {}
@@ -84,11 +133,7 @@ filler_placement $::env(FILL_CELLS)
 connect_supplies
 
 # Figures after the ECO
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-}
+read_extracted 5_4_eco_after
 report_eco_slack "After the ECO"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
