@@ -4,9 +4,32 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Coarse and fine synthesis
+# Coarse synthesis
+# These are synth's coarse steps, written out so that the memory pass keeps every register as the
+# RTL has it. With port widening (no -nowiden) the palette table, 8 entries of 30 bits, became two
+# 120-bit words whose flip-flops took names such as entry[1][5] for entry 4. Without -nordff the
+# palette_colors register was merged into the read port of mode's color_bits table and came back
+# as unnamed flip-flops after the table. Yosys's proc is procs in Tcl.
+procs
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden -nordff
+opt_clean
+
+# Fine synthesis
 set synth_args [list {*}[env_var_or_empty SYNTH_ARGS] -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-synth -flatten -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
