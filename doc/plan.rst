@@ -335,6 +335,18 @@ and is never lost. The port registers, the feedback queue, the enable
 flip-flops and the crossing receivers are clocked from the ungated root.
 ``ring_clk`` feeds a small tree in the ring region.
 
+The rate controller's gate covers the whole unit except the feedback
+queue, including the row-statistics banks and their SRAMs. Besides its
+own work in flight (a block waiting for its QP, the decision stages, row
+statistics accesses, fullness updates and the 32 cycles of the overshoot
+level), its enable counts the input's, the hasher's and mode's busy
+flags, which announce a block start, an activity or a decision a cycle
+ahead, and ``image_apply``, because the restart and the new configuration
+that it brings act on the session tables one cycle later. A bits beat in
+the port register or the queue also holds the gate open, so that its
+correction reaches the fullness and the row statistics even when no block
+follows.
+
 In scan shift one clock drives both ports, so the paths between the two
 domains are timed as paths of one clock. The ``ring_clk`` tree is much
 shallower than the ``clk`` tree (about 155 against 343 ps of mean register
@@ -374,8 +386,8 @@ Power
 -----
 
 Most sessions sit idle between frames, so idle standard-cell power must
-stay within 15% of full load. With no block in flight every unit gate is
-off, and only the root, the port registers, the feedback queue, the
+stay within 15% of full load. With no block or bits beat in flight every
+unit gate is off, and only the root, the port registers, the feedback queue, the
 enable flip-flops, the crossing receivers and the ring domain stay
 clocked. SLVT cells are kept to 25% of all cells. Full load is the power
 of the workload run, and idle is the same netlist over the idle stretch at

@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # Unit clock gates beside the root
-# Each gate goes one row below the north core edge beside the clk entry, in a row of five, and
+# Each gate goes one row below the north core edge beside the clk entry, in a row of six, and
 # its enable flip-flop and inverter go in the row below it. Detailed placement then legalizes.
 set clock_pin [[$block findBTerm clk] getBBox]
 set root_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]

@@ -12,7 +12,8 @@ module rc_feedback_queue (
   output logic [19:0]     head_actual,
   input  logic            head_take,
   output logic [15:0]     feedback_drops,
-  output logic            feedback_overflow_event
+  output logic            feedback_overflow_event,
+  output logic            active
 );
 
   logic              port_valid;
@@ -91,6 +92,9 @@ module rc_feedback_queue (
       entries[write_pointer[3:0]] <= {lookup_actual, lookup_session, lookup_entry};
     end
   end
+
+  // Beat on its way to the rate controller
+  assign active = port_valid | lookup_valid | head_valid;
 
   // Drops
   always_ff @(posedge clk) begin

@@ -31,7 +31,8 @@ module rc_fullness
 
   output logic                        step_valid,
   output logic [3:0]                  step_session,
-  output logic signed [2:0]           step
+  output logic signed [2:0]           step,
+  output logic                        active
 );
 
   localparam int QUEUE = 4;
@@ -301,5 +302,8 @@ module rc_fullness
       step <= 3'sd0;
     end
   end
+
+  // Work in flight
+  assign active = block_pending | queue_valid | p_valid | u_valid | v_valid | w_valid | step_valid;
 
 endmodule

@@ -10,11 +10,14 @@ module rc_gates (
   input  logic transform_busy,
   input  logic levels_busy,
   input  logic mode_busy,
+  input  logic rate_busy,
+  input  logic image_apply,
   output logic gclk_hasher,
   output logic gclk_palette,
   output logic gclk_transform,
   output logic gclk_levels,
-  output logic gclk_mode
+  output logic gclk_mode,
+  output logic gclk_rate
 );
 
   logic hasher_enable;
@@ -22,16 +25,22 @@ module rc_gates (
   logic transform_enable;
   logic levels_enable;
   logic mode_enable;
+  logic rate_enable;
 
   // Enable flip-flops
   // Mode takes block_start and the block's position straight from the
   // input, so it wakes with the input like the first units do.
+  // The rate controller's own busy lags its work by two cycles, so the
+  // units that feed it wake it a cycle before a block start, an activity
+  // or a decision arrives. image_apply opens it for the restart and the
+  // new configuration that follow a cycle later.
   always_ff @(posedge clk) begin
     hasher_enable <= gate_force | input_busy | hasher_busy;
     palette_enable <= gate_force | input_busy | palette_busy;
     transform_enable <= gate_force | input_busy | transform_busy;
     levels_enable <= gate_force | input_busy | transform_busy | levels_busy;
     mode_enable <= gate_force | input_busy | hasher_busy | palette_busy | transform_busy | levels_busy | mode_busy;
+    rate_enable <= gate_force | input_busy | hasher_busy | mode_busy | image_apply | rate_busy;
   end
 
   // Clock gates
@@ -68,6 +77,13 @@ module rc_gates (
     .enable      (mode_enable),
     .test_enable (test_mode),
     .gated_clk   (gclk_mode)
+  );
+
+  rc_clock_gate u_gate_rate (
+    .clk         (clk),
+    .enable      (rate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gclk_rate)
   );
 
 endmodule

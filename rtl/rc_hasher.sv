@@ -174,7 +174,8 @@ module rc_hasher
     .write_enable (~side_lookup[0]),
     .address      (hash_address[0]),
     .write_data   (port_data),
-    .read_data    (hash_word[0])
+    .read_data    (hash_word[0]),
+    .active       ()
   );
 
   rc_sram_256x64 u_hash_side1 (
@@ -184,7 +185,8 @@ module rc_hasher
     .write_enable (~side_lookup[1]),
     .address      (hash_address[1]),
     .write_data   (port_data),
-    .read_data    (hash_word[1])
+    .read_data    (hash_word[1]),
+    .active       ()
   );
 
   rc_sram_256x64 u_activity_side0 (
@@ -194,7 +196,8 @@ module rc_hasher
     .write_enable (~side_lookup[0]),
     .address      (activity_address[0]),
     .write_data   (port_data),
-    .read_data    (activity_word_data[0])
+    .read_data    (activity_word_data[0]),
+    .active       ()
   );
 
   rc_sram_256x64 u_activity_side1 (
@@ -204,7 +207,8 @@ module rc_hasher
     .write_enable (~side_lookup[1]),
     .address      (activity_address[1]),
     .write_data   (port_data),
-    .read_data    (activity_word_data[1])
+    .read_data    (activity_word_data[1]),
+    .active       ()
   );
 
   // Lookup results

@@ -7,12 +7,15 @@
 // moves the base QP. A base QP update is held until the next block has
 // taken its QP, and a block takes its QP only once the update of the block
 // two before it is in, so block k always sees exactly the updates of
-// blocks up to k - 2.
+// blocks up to k - 2. Everything but the feedback queue runs on the
+// unit's gated clock, which the busy flag keeps open while a block, a
+// feedback correction or the overshoot level is in flight.
 
 module rc_rate
   import rc_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     gated_clk,
   input  logic                     reset,
   input  config_t                  configuration,
   input  logic                     restart_valid,
@@ -34,7 +37,8 @@ module rc_rate
   output logic [5:0]               qp_block,
   output logic [15:0]              feedback_drops,
   output logic                     feedback_overflow_event,
-  output logic                     overshoot_level
+  output logic                     overshoot_level,
+  output logic                     busy
 );
 
   // Configuration tables
@@ -162,6 +166,11 @@ module rc_rate
   logic [3:0]  correction_session;
   logic signed [21:0] correction;
 
+  // Clock request
+  logic        feedback_active;
+  logic        fullness_active;
+  logic        banks_active;
+
   assign stats_base = configuration.stats_base;
   assign target = configuration.target;
   assign slice_budget = configuration.slice_budget;
@@ -194,7 +203,7 @@ module rc_rate
   // The session's base is selected in the block_start cycle and the row is
   // added in the next, because beat_info arrives late and with a high
   // fanout. The extra cycle on the read stays well inside the QP deadline.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       lookup_valid <= 1'b0;
     end else begin
@@ -202,7 +211,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (block_start) begin
       lookup_base <= stats_base[start_session];
       lookup_row <= beat_info.block_row[8:3];
@@ -213,7 +222,7 @@ module rc_rate
 
   // Row offset from the row statistics: the band around the estimate, the
   // comparison, then the write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start_done) begin
       start_high <= {1'b0, start_estimate} + {4'd0, start_estimate[19:3]};
       start_low <= start_estimate - {3'd0, start_estimate[19:3]};
@@ -234,7 +243,7 @@ module rc_rate
   end
 
   // Front context
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       front_busy <= 1'b0;
       have_activity <= 1'b0;
@@ -264,13 +273,13 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (band_done) begin
       offset_value <= start_offset;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (block_start) begin
       front_session <= start_session;
     end
@@ -290,7 +299,7 @@ module rc_rate
   assign front_base = q_table[front_session];
   assign front_offset = o_table[front_session];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       qp_valid <= 1'b0;
     end else begin
@@ -298,7 +307,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (fire) begin
       qa_sum <= $signed({2'b00, front_base}) + $signed({{6{front_offset[1]}}, front_offset}) + $signed({{6{activity_adjust[1]}}, activity_adjust});
     end
@@ -307,7 +316,7 @@ module rc_rate
   assign qp_block = clamp_qp(qa_sum, configuration.qp_min, configuration.qp_max);
 
   // Blocks whose QP is taken but whose base QP update is not yet in
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       outstanding <= '0;
     end else begin
@@ -316,7 +325,7 @@ module rc_rate
   end
 
   // Front session state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SESSIONS; s++) begin
       if (reset | (restart_valid & restart_mask[s])) begin
         restarted[s] <= 1'b1;
@@ -330,13 +339,13 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (block_start) begin
       front_open_row[start_session] <= beat_info.block_row[8:3];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SESSIONS; s++) begin
       if (reset | (restart_valid & restart_mask[s])) begin
         o_table[s] <= 2'b00;
@@ -355,7 +364,7 @@ module rc_rate
   // in the held register for that take.
   assign step_base = q_table[step_session];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       update_valid <= 1'b0;
     end else begin
@@ -363,7 +372,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     update_session <= step_session;
     update_sum <= $signed({2'b00, step_base}) + $signed({{5{step[2]}}, step});
   end
@@ -371,7 +380,7 @@ module rc_rate
   assign update_new = clamp_qp(update_sum, configuration.qp_min, configuration.qp_max);
   assign update_direct = outstanding[1] | fire;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SESSIONS; s++) begin
       if (reset | (restart_valid & restart_mask[s])) begin
         q_table[s] <= configuration.initial_qp;
@@ -383,7 +392,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       held_valid <= 1'b0;
     end else if (update_valid & ~update_direct) begin
@@ -393,7 +402,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (update_valid & ~update_direct) begin
       held_session <= update_session;
       held_value <= update_new;
@@ -403,7 +412,7 @@ module rc_rate
   // Stage A: decision and its session's entries
   // Blocks of one session are at least 16 cycles apart, so the row
   // estimate read here and written two stages later needs no forwarding.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       a_valid <= 1'b0;
     end else begin
@@ -411,7 +420,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (decision_valid) begin
       a_estimate <= decision_estimate;
       a_info <= decision_info;
@@ -429,7 +438,7 @@ module rc_rate
   // Stage B: low halves of the row estimate and slice sums
   assign a_row = a_info.block_row[8:3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       b_valid <= 1'b0;
     end else begin
@@ -437,7 +446,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (a_valid) begin
       b_select <= a_select;
       b_estimate_low <= {1'b0, a_row_base[9:0]} + {1'b0, a_estimate[9:0]};
@@ -462,7 +471,7 @@ module rc_rate
   assign c_slice_high = {1'b0, b_slice_high} + {5'd0, b_slice_add} + {12'd0, b_slice_low[12]};
   assign c_slice_new = c_slice_high[12] ? 24'hFF_FFFF : {c_slice_high[11:0], b_slice_low[11:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < SESSIONS; s++) begin
       if (reset | (restart_valid & restart_mask[s])) begin
         back_open[s] <= 1'b0;
@@ -475,7 +484,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       slice_count <= '0;
       end_request <= 1'b0;
@@ -489,7 +498,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (b_valid) begin
       end_entry <= b_entry;
       end_estimate <= b_flush ? b_estimate_old : c_estimate_new;
@@ -498,7 +507,7 @@ module rc_rate
   end
 
   // Stage D: slice over budget
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       overshoot_cycles <= '0;
       overshoot_level <= 1'b0;
@@ -514,7 +523,7 @@ module rc_rate
 
   // Fullness and step
   rc_fullness u_fullness (
-    .clk                (clk),
+    .clk                (gated_clk),
     .reset              (reset),
     .target             (target),
     .threshold          (configuration.fullness_threshold),
@@ -530,7 +539,8 @@ module rc_rate
     .correction         (correction),
     .step_valid         (step_valid),
     .step_session       (step_session),
-    .step               (step)
+    .step               (step),
+    .active             (fullness_active)
   );
 
   // Feedback queue and candidate
@@ -546,12 +556,13 @@ module rc_rate
     .head_actual             (head_actual),
     .head_take               (head_take),
     .feedback_drops          (feedback_drops),
-    .feedback_overflow_event (feedback_overflow_event)
+    .feedback_overflow_event (feedback_overflow_event),
+    .active                  (feedback_active)
   );
 
   assign head_take = head_valid & (~candidate_valid | feedback_take);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       candidate_valid <= 1'b0;
     end else begin
@@ -559,7 +570,7 @@ module rc_rate
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (head_take) begin
       candidate_session <= head_session;
       candidate_entry <= head_entry;
@@ -569,7 +580,7 @@ module rc_rate
 
   // Row-statistics banks
   rc_stats_banks u_stats_banks (
-    .clk                (clk),
+    .clk                (gated_clk),
     .reset              (reset),
     .start_request      (lookup_valid),
     .start_entry        (start_entry),
@@ -586,7 +597,24 @@ module rc_rate
     .feedback_take      (feedback_take),
     .correction_valid   (correction_valid),
     .correction_session (correction_session),
-    .correction         (correction)
+    .correction         (correction),
+    .active             (banks_active)
   );
+
+  // Clock request
+  // Inputs count as work, because the gate enable that follows lags them
+  // by two cycles. A held base QP update and a waiting activity change
+  // only along with other work or a restart, so neither counts.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= block_start | prev_activity_valid | decision_valid | restart_valid
+            | front_busy | lookup_valid | band_done | offset_done | qp_valid
+            | update_valid | a_valid | b_valid | end_request | d_check
+            | (overshoot_cycles != 6'd0) | overshoot_level | candidate_valid
+            | feedback_active | fullness_active | banks_active;
+    end
+  end
 
 endmodule

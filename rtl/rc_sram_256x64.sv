@@ -7,7 +7,8 @@ module rc_sram_256x64 (
   input  logic        write_enable,
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  output logic        active
 );
 
   logic        enable_q;
@@ -65,5 +66,8 @@ module rc_sram_256x64 (
       read_data <= macro_data;
     end
   end
+
+  // Request in flight
+  assign active = enable_q | read_pending_q;
 
 endmodule

@@ -22,7 +22,8 @@ module rc_stats_bank (
   output logic [63:0]        read_data,
   output logic               correction_valid,
   output logic [3:0]         correction_session,
-  output logic signed [21:0] correction
+  output logic signed [21:0] correction,
+  output logic               active
 );
 
   localparam int DEPTH = 3;
@@ -69,6 +70,7 @@ module rc_stats_bank (
   logic       write;
   logic [7:0] address;
   logic [63:0] write_data;
+  logic        sram_active;
 
   // Slot order
   // A row-start read waits while a feedback to the same word is between
@@ -244,7 +246,11 @@ module rc_stats_bank (
     .write_enable (write),
     .address      (address),
     .write_data   (write_data),
-    .read_data    (read_data)
+    .read_data    (read_data),
+    .active       (sram_active)
   );
+
+  // Work in flight
+  assign active = start_here | s1_valid | s2_valid | s3_valid | (wait_count != 2'd0) | returned_valid | correction_valid | sram_active;
 
 endmodule

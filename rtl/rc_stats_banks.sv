@@ -27,7 +27,8 @@ module rc_stats_banks (
 
   output logic               correction_valid,
   output logic [3:0]         correction_session,
-  output logic signed [21:0] correction
+  output logic signed [21:0] correction,
+  output logic               active
 );
 
   logic        start_pending;
@@ -53,6 +54,8 @@ module rc_stats_banks (
   logic [3:0]         correction_session1;
   logic signed [21:0] correction0;
   logic signed [21:0] correction1;
+  logic               active0;
+  logic               active1;
 
   // Held requests
   always_ff @(posedge clk) begin
@@ -94,7 +97,8 @@ module rc_stats_banks (
     .read_data          (read_data0),
     .correction_valid   (correction_valid0),
     .correction_session (correction_session0),
-    .correction         (correction0)
+    .correction         (correction0),
+    .active             (active0)
   );
 
   rc_stats_bank u_stats_bank1 (
@@ -115,7 +119,8 @@ module rc_stats_banks (
     .read_data          (read_data1),
     .correction_valid   (correction_valid1),
     .correction_session (correction_session1),
-    .correction         (correction1)
+    .correction         (correction1),
+    .active             (active1)
   );
 
   assign feedback_take = read_here0 | read_here1;
@@ -149,5 +154,8 @@ module rc_stats_banks (
       start_actual <= start_word[39:20];
     end
   end
+
+  // Work in flight
+  assign active = start_pending | end_pending | (start_stage != 3'd0) | start_done | active0 | active1;
 
 endmodule

@@ -49,12 +49,14 @@ module rustaq_rc
   logic gclk_transform;
   logic gclk_levels;
   logic gclk_mode;
+  logic gclk_rate;
   logic input_busy;
   logic hasher_busy;
   logic palette_busy;
   logic transform_busy;
   logic levels_busy;
   logic mode_busy;
+  logic rate_busy;
 
   // Configuration and status
   config_t     configuration;
@@ -128,11 +130,14 @@ module rustaq_rc
     .transform_busy (transform_busy),
     .levels_busy    (levels_busy),
     .mode_busy      (mode_busy),
+    .rate_busy      (rate_busy),
+    .image_apply    (image_apply),
     .gclk_hasher    (gclk_hasher),
     .gclk_palette   (gclk_palette),
     .gclk_transform (gclk_transform),
     .gclk_levels    (gclk_levels),
-    .gclk_mode      (gclk_mode)
+    .gclk_mode      (gclk_mode),
+    .gclk_rate      (gclk_rate)
   );
 
   rc_input u_input (
@@ -252,6 +257,7 @@ module rustaq_rc
 
   rc_rate u_rate (
     .clk                     (clk),
+    .gated_clk               (gclk_rate),
     .reset                   (main_reset),
     .configuration           (configuration),
     .restart_valid           (restart_valid),
@@ -269,7 +275,8 @@ module rustaq_rc
     .qp_block                (qp_block),
     .feedback_drops          (feedback_drops),
     .feedback_overflow_event (feedback_overflow_event),
-    .overshoot_level         (overshoot_level)
+    .overshoot_level         (overshoot_level),
+    .busy                    (rate_busy)
   );
 
   rc_output u_output (
