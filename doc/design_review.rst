@@ -6,7 +6,9 @@ it and saw only the requirements and the plan. Each finding below came
 with a failing case worked through the plan. R1 to R14 are the first
 review. S1 to S6 are a second review of the plan, also by reading only;
 each case was checked against the design as it stands and is entered here
-where it held.
+where it held. T1 to T6 are a review, also by reading only, of the rate
+controller's clock gate and of the clock balance for scan shift and the
+port registers.
 
 Tests are bench runs of ``tb/rustaq_rc_tb.sv`` (named ``+test=NAME``) on
 the case files in ``tests/cases``, unless a run record is named. The
@@ -170,3 +172,55 @@ status column says whether the covering test has landed and passed.
        row offset is 0.
      - ``workload`` (a session over two frames), ``ring_regs``
        (``SESSION_RESTART``)
+   * - T1
+     - A main reset pulse shorter than a cycle, just ahead of an edge,
+       can end before the enable flip-flops open the unit gates, so an
+       idle unit (now also the rate controller) keeps its old state.
+     - medium
+     - The reset is asserted asynchronously and held through two
+       synchronizer edges, so a pulse of two cycles reaches every unit.
+       The interface now asks for at least two cycles of ``rst_n``.
+     - ``reset_main`` with a four-cycle pulse; shorter pulses are outside
+       the interface and not tested
+   * - T2
+     - A port-register target met at FF alone grows by about 1.7 times at
+       SS and fails 47.6 ps there.
+     - medium
+     - The ECO stage predicts each port register's offset at SS and at
+       FF and holds both within 36 ps.
+     - sign-off ``clocks`` check of the final layout (run r09)
+   * - T3
+     - The ``ring_clk`` delay line adds about 190 ps at FF to the ring
+       registers' clock, which a neighbouring ring node with a shallow
+       tree sees as a hold miss on the link, while the block's budgets,
+       counted from the mean arrival, pass.
+     - low
+     - The integration notes give the ``ring_clk`` insertion delay at
+       each corner, from the hand-off timing models, so the chip can
+       balance to it.
+     - ``doc/integration.rst``; not checked at the chip level
+   * - T4
+     - The plan called the rate controller's gated part its block path
+       and said every gate is off with no block or bits beat in flight,
+       although an image, the overshoot level and the reset stretch also
+       open it.
+     - low
+     - Text corrected.
+     - reading only
+   * - T5
+     - The respin's sticky overshoot flip-flop is a spare scan flip-flop
+       without reset, so ``STATUS`` bit 1 is unknown after a ring reset
+       until the driver clears it.
+     - medium
+     - Open. Proposed: the base also drives the bit's write-one-to-clear
+       strobe during a ring reset, and the respin counts the set and hold
+       gate among change 2's spare cells.
+     - not covered yet (respin trial)
+   * - T6
+     - Two overshooting slices that close within one ``ring_clk`` period
+       give one overshoot event, because the level never stays low long
+       enough for the ring side to see two edges.
+     - low
+     - Open. The interface must either give a minimum slice length or the
+       level must be held low between events with a pending count.
+     - not covered

@@ -52,6 +52,15 @@ Clocks and resets
    * - both clocks in scan shift
      - one 100 MHz shift clock into both ports
 
+The ``ring_clk`` root carries a delay line that brings the ring
+registers' mean clock arrival level with ``clk``'s, because both ports
+take one shift clock in scan shift. The ring registers are therefore
+clocked about as late as the main registers (about 340 ps at FF and
+600 ps at SS after the ports). A neighbouring ring node with a shallow
+tree must be balanced to this, or get hold delay on its link; the timing
+models carry the figure for each corner. ``rst_n`` must stay low for at
+least two ``clk`` cycles.
+
 A reset of one domain leaves the other running, and the block holds its
 stream readies low until its own logic is out of reset and configured, so
 the chip needs no reset sequencing between the two domains.

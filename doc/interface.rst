@@ -483,6 +483,9 @@ running.
 Main reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
+- ``rst_n`` must stay low for at least two ``clk`` cycles. A shorter pulse
+  can end before the unit clock gates open, and an idle unit then keeps
+  its state.
 - ``pix_ready``, ``prev_ready``, ``dec_valid`` and ``wb_valid`` are low
   from the first rising edge of ``clk`` after the assertion, and bits
   beats are ignored. Before the first reset after power-up these outputs

@@ -326,8 +326,8 @@ Clocking, reset and crossings
 -----------------------------
 
 ``clk`` enters at the north edge near the middle and feeds one tree. Each
-of the hasher, palette, transform, levels, mode and the rate controller's
-block path has one clock gate near the root, with ``test_mode`` on its
+of the hasher, palette, transform, levels, mode and rate controller units
+has one clock gate near the root, with ``test_mode`` on its
 test enable. The gate enables come from flip-flops beside the gates,
 computed a cycle ahead from the registered port valids and the unit's
 work in flight, so the first beat after idle costs one cycle of wake-up
@@ -359,7 +359,8 @@ The port registers must see the clock within 5% of the period (47.6 ps)
 of the mean arrival of ``clk``. Synthesis gives every enable shared by
 eight flip-flops or more its own clock gate, and the registers behind such
 a gate sit about 60 ps late. The ECO stage moves each such gate one buffer
-nearer the root until its port registers are within 36 ps, and an SRAM
+nearer the root until its port registers are within 36 ps at SS and at
+FF, and an SRAM
 whose clock pins hang on a register leaf gets a buffer of its own beside
 the macro, so that the long wire to the macro's pins does not slow the
 leaf's clock edge.
@@ -386,10 +387,11 @@ Power
 -----
 
 Most sessions sit idle between frames, so idle standard-cell power must
-stay within 15% of full load. With no block or bits beat in flight every
-unit gate is off, and only the root, the port registers, the feedback queue, the
-enable flip-flops, the crossing receivers and the ring domain stay
-clocked. SLVT cells are kept to 25% of all cells. Full load is the power
+stay within 15% of full load. With no block, bits beat, image, overshoot
+level or reset stretch in flight every unit gate is off, and only the
+root, the input and output units, the feedback queue, the enable
+flip-flops, the main-side halves of both crossings and the ring domain
+stay clocked. SLVT cells are kept to 25% of all cells. Full load is the power
 of the workload run, and idle is the same netlist over the idle stretch at
 its end.
 
