@@ -526,7 +526,8 @@ def case_reset_base():
 
 def case_idle_wake():
     case = CaseBuilder("idle_wake", "long idle gaps, a new frame and a feedback beat after idle", 303)
-    case.configure(rc.REG_FULLNESS_THRESHOLD, 1024)
+    threshold = 1024
+    case.configure(rc.REG_FULLNESS_THRESHOLD, threshold)
     case.configure(rc.REG_TARGET + 3, 300)
     case.configure(rc.REG_TARGET + 4, 900)
     third = desktop_video(case.rng, 3, 8, 3, 2)
@@ -539,7 +540,10 @@ def case_idle_wake():
     case.send_slice(third, 2, gap=idle)
     case.send_slice(fourth, 1)
     case.send_slice(third, 1)
-    case.feedback_ratio(4, 0, 1.3)
+    # Session 4 sits at qp_min far below -2T. The beat arrives while every unit is idle and
+    # lifts its fullness to 8T, so its next blocks step up by 2 only if the correction landed.
+    fullness = case.live_model().sessions[4].fullness
+    case.feedback(4, 0, case.row_estimate(4, 0) - fullness + 8 * threshold)
     case.send_slice(fourth, 1, gap=idle)
     return case
 
@@ -685,24 +689,29 @@ def case_palette():
 def case_feedback_burst():
     case = CaseBuilder("feedback_burst", "a burst of 16 feedback beats against block updates", 606)
     # Only session 15 has block updates near the burst, and it stays well inside the
-    # threshold, so the even sessions can be pushed past it without an order dependence.
+    # threshold, so the others can be pushed near it without an order dependence.
     # The burst waits for the decision of the block before it, because session 15's row 0
     # of the first frame is written only when its second frame's first block is decided.
     threshold = 40000
     case.configure(rc.REG_FULLNESS_THRESHOLD, threshold)
     for session in range(16):
         case.configure(rc.REG_TARGET + session, 0)
-    videos = [desktop_video(case.rng, session, 8, 1, 3) for session in range(16)]
+    videos = [desktop_video(case.rng, session, 8, 1, 4 if session == 15 else 3) for session in range(16)]
+
+    # Each corrected session lands half its row estimate below T or 2T, and its next frame
+    # crosses that level only partway through. An entry that kept a wrong estimate moves the
+    # crossing, so the QPs of that frame show the flushed estimate of every session.
+    def short_of_level(session, steps):
+        estimate = case.row_estimate(session, 0)
+        fullness = case.live_model().sessions[session].fullness
+        return estimate + steps * threshold - estimate // 2 - fullness
 
     def burst():
         for session in range(16):
-            estimate = case.row_estimate(session, 0)
-            fullness = case.live_model().sessions[session].fullness
-            if session % 2:
-                actual = estimate // 4
+            if session == 15:
+                actual = case.row_estimate(session, 0) // 4
             else:
-                steps = 1 if session % 4 == 0 else 2
-                actual = estimate + steps * threshold + 2000 - fullness
+                actual = short_of_level(session, 2 if session % 4 == 2 else 1)
             case.feedback(session, 0, actual, mode=FEEDBACK_TIMED)
 
     for video in videos:
@@ -710,8 +719,14 @@ def case_feedback_burst():
     for video in videos[:15]:
         case.send_slice(video, 1)
     case.send_slice(videos[15], 1, actions={(0, 4): burst})
-    for video in videos:
+
+    # Session 15 gets its own beat once its second frame's row is flushed. The beat goes in
+    # between other sessions' frames, clear of its own pending update and of its next flush.
+    for video in videos[15:] + videos[:15]:
+        if video.session == 14:
+            case.feedback(15, 0, short_of_level(15, 1))
         case.send_slice(video, 1)
+    case.send_slice(videos[15], 1)
     return case
 
 

@@ -825,6 +825,7 @@ module rustaq_rc_tb;
   endtask
 
   task automatic send_blocks(input bit row_ahead);
+    int idle_after_beat;
     @(negedge clk);
 
     // First row's previous-row words go ahead of its first block
@@ -833,9 +834,12 @@ module rustaq_rc_tb;
     end
 
     for (int block = 0; block < block_count && !traffic_abort; block++) begin
+      // A drained beat at a gap goes in halfway through it, so that it arrives with every unit
+      // idle and no block follows it for a while.
+      idle_after_beat = drained_feedback[block] ? gap_cycles[block] / 2 : 0;
       if (gap_cycles[block] > 0) begin
         pix_valid = 1'b0;
-        repeat (gap_cycles[block]) @(negedge clk);
+        repeat (gap_cycles[block] - idle_after_beat) @(negedge clk);
       end
 
       // Drained feedback goes in only after every earlier decision has left
@@ -846,7 +850,7 @@ module rustaq_rc_tb;
         while (feedback_queue.size() > 0 && !traffic_abort) begin
           @(negedge clk);
         end
-        repeat (FEEDBACK_DRAIN_CYCLES) @(negedge clk);
+        repeat (FEEDBACK_DRAIN_CYCLES + idle_after_beat) @(negedge clk);
       end
       queue_feedback(block, FEEDBACK_BURST);
 
