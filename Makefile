@@ -9,6 +9,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan global-place place cts route eco final views signoff own-checks layout-picture
+.PHONY: respin-trial
 .PHONY: check-final scan-shift xcheck idle-power
 .PHONY: check-placed check-floorplan early ci-flow FORCE
 
@@ -89,6 +90,19 @@ $(VIEWS)/rustaq_rc.lef: $(RESULTS)/6_final.gds $(STAMPS)/views.sum
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	openroad -python -exit scripts/spare_map.py $(RESULTS)/6_final.odb $(VIEWS)/spare_map.csv
 	test -f $(VIEWS)/rustaq_rc_slow.lib -a -f $(VIEWS)/rustaq_rc_fast.lib -a -f $@
+
+# Respin trial: both late changes made from spare cells on a copy of a base database (the
+# routed one unless TRIAL_DATABASE names another), in a work folder of its own, so that no
+# stage's files change
+TRIAL_DATABASE ?= $(RESULTS)/5_route.odb
+TRIAL_WORK ?= $(WORK)/respin_trial
+respin-trial:
+	mkdir -p $(TRIAL_WORK)
+	cp $(TRIAL_DATABASE) $(TRIAL_WORK)/
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+		WORK_HOME=$(TRIAL_WORK) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(abspath eco/trial/respin_trial.tcl) \
+		RUN_LOG_NAME_STEM=respin_trial_$(basename $(notdir $(TRIAL_DATABASE))) \
+		TRIAL_DATABASE=$(abspath $(TRIAL_WORK)/$(notdir $(TRIAL_DATABASE)))
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb

@@ -49,7 +49,14 @@ status column says whether the covering test has landed and passed.
      - The overshoot event crosses as its own level and is counted in
        ``OVERSHOOT_COUNT`` in the ring domain; the ring region has spare
        groups on ``ring_clk``; ``STATUS`` bit 1 is reserved.
-     - respin trial on the placed base database: not run yet
+     - respin trial run record (``make respin-trial``) on the r09
+       clock-tree database: the flag is a spare ``SDFHx1`` on an ungated
+       ``ring_clk`` leaf, at position 176 of 1,063 in scan chain 13, with
+       eight spare gates, because synthesis removed the bit 1 clear and
+       it is rebuilt from bit 0's decode. The flag's paths meet setup and
+       hold (41.2 ps at FF). On the routed database the run stopped at the
+       6 GB memory cap in detailed routing, so routing, M1 and timing
+       after the change are not yet checked there.
    * - R4
      - At a slice switch the next session's first two blocks took the
        previous session's QP.
@@ -105,7 +112,13 @@ status column says whether the covering test has landed and passed.
      - medium
      - Equal feeds ``TIE_COUNT``; the color count is registered and in the
        decision word; 100 ps of slack on the mode select.
-     - ``palette`` (ties counted); respin trial: not run yet
+     - ``palette`` (ties counted); respin trial run record on the r09
+       clock-tree database: four spare gates from one group (the
+       flip-flops have only inverted outputs, so less-than takes an
+       inverter), mode select 341.7 ps before and 269.3 ps after at SS
+       with placement parasitics (359.4 ps before with extracted
+       parasitics on the routed database, where the run stopped at the
+       6 GB memory cap before the figures after the change).
    * - R12
      - The latency table left out the wrapper registers; with the FIFO
        in the path the decision came at cycle 32.

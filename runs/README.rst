@@ -91,3 +91,14 @@ of macros. Commit is the one whose files the run used.
      - 31,569 after the first pass
      - as r06
      - r07_detailed_route_trial.rst
+   * - respin trial
+     - database of r09 (b5c4a7d), trial script of this record's commit
+     - both late changes on the clock-tree database; on the routed
+       database stopped at a 6 GB memory cap in detailed routing
+     - -21.7 before and after; mode select 341.7, then 269.3
+     - -0.151 before and after
+     - -52.2 ps at FF before and after
+     - none
+     - not run
+     - no cell added or moved
+     - respin_trial.rst

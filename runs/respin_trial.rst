@@ -1,0 +1,184 @@
+Respin trial: both late changes from spare cells
+================================================
+
+A scratch ECO, not the respin. ``make respin-trial`` copies a base
+database into ``build/rustaq_rc/respin_trial`` and runs
+``eco/trial/respin_trial.tcl`` on the copy. The script finds the registers
+that the changes read, makes both changes from free spare cells, reports
+the cells, tie nets, clock leaf and scan chain that they use, and times the
+changed paths before and after in one session. It writes its own database,
+netlist and report there, so no stage's files change. There is no RTL
+patch yet, so nothing here is proven equivalent.
+
+Clock-tree database
+-------------------
+
+The database is ``4_cts.odb`` of run r09 (a clean rebuild at b5c4a7d),
+with placement parasitics, 4 threads, 84 s and 1.9 GB:
+
+.. code-block:: text
+
+   make respin-trial TRIAL_DATABASE=.../r09/.../base/4_cts.odb NUM_CORES=4
+
+Every register that the changes read is an ``SDFHx1`` or, for the ring
+reset, a ``DFFASRHQNx1``. Both have only QN, so each arrives inverted. Change 1 therefore takes four
+gates, where the plan counted three. The inverter gives back
+``palette_less``, and the final select's one load of ``!palette_less``
+(an OR3) moves to ``!(less | equal & colors <= 2)``:
+
+.. code-block:: text
+
+   low_over_two = OAI21(!c1, !c0, !c2)              c2 | c1 & c0
+   tie_few      = NOR2(!equal, low_over_two)        equal & colors[2:0] <= 2
+   palette_n    = AOI21(tie_few, !c3, INV(!less))   !(less | equal & colors <= 2)
+
+The tie bit and ``TIE_COUNT`` still read ``palette_equal``, so they go on
+counting every tie, including those that now go to palette.
+
+Change 2 takes a flip-flop and eight gates, where the plan counted a
+flip-flop and two. Synthesis removed ``status_clear[1]`` with the reserved
+bit, so there is no clear strobe to use. The clear is rebuilt from the
+three decode terms of the AND4 that clears bit 0 (two NAND2), the next
+state with set, hold and ring reset takes an OAI21, an OAI21 and a NAND2,
+and the read takes an AND2 for the ``STATUS`` select, an AND2 with the
+flag and an OR2 into the read term of ``ring_out_data[1]``. A set and a
+clear in one cycle leave the flag set, as on bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spare cells
+     - Groups
+     - Tie nets cut
+     - Inputs taken off tie nets
+     - Inputs left as constants
+   * - 1, palette tie-break
+     - 4: OAI21x1, NOR2x1, INVx1, AOI21x1
+     - spare_66 (4)
+     - 1 (spare_66_tie)
+     - 9
+     - 0
+   * - 2, overshoot flag
+     - 9: SDFHx1, NAND2x1 (3), OAI21x1 (2), AND2x2 (2), OR2x2
+     - spare_86 (4), spare_78 (3), spare_79 (2)
+     - 3 (spare_86_tie, spare_78_tie, spare_79_tie)
+     - 19
+     - 0
+
+Neither change leaves an input on a tie net as a constant, so the tie
+cells serve only as the nets that the used inputs are cut from. The
+instance count is 104,794 before and after, and no cell moves. The
+longest new connection is 38.1 um (Manhattan), where the flag net
+reaches ``spare_79_1_and2x2_13`` from the flag's hold gate.
+
+The flag flip-flop is ``spare_86_flop_0`` at (206.1, 119.7) um. Its clock
+pin is on ``clknet_leaf_80_ring_clk_regs``, driven by
+``clkbuf_leaf_80_ring_clk_regs`` (BUFx8_ASAP7_75t_L). Through buffers only,
+that leaf goes back to the ``ring_clk`` port, so it is ungated. It has 8
+clock pins, 6 of them on functional registers. It is not the leaf of
+``overshoot_previous``. In scan, the flip-flop is in the chain from
+``scan_in[13]`` to ``scan_out[13]``, at position 176 of 1,063, with its SI
+from the hold buffer ``hold19749``. The 16 chains hold 1,063 to 1,064
+flip-flops. The change touches neither its clock pin nor its scan pins.
+
+Timing at SS (setup) and FF (hold), ``func`` mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - Mode select, setup (``palette_less``, ``palette_equal`` and the colors to ``u_mode.decision_*``)
+     - 341.7
+     - 269.3, through the new gates
+   * - Mode select, hold
+     - 27.4
+     - 31.2 (106.5 through the new gates)
+   * - Flag flip-flop D, setup / hold
+     - none
+     - 3,581.3 / 41.2
+   * - Flag read to ``ring_out_data[1]``, setup / hold
+     - none
+     - 3,511.7 / 113.8
+   * - Design setup WNS (TNS)
+     - -21.7 (-150.8)
+     - -21.7 (-150.8)
+   * - Design hold WNS
+     - -52.2
+     - -52.2
+
+Change 1 costs 72.4 ps on the mode select and leaves 269.3 ps, above the
+100 ps that the plan keeps there. The worst path now starts at
+``choice_carried[51]`` (color bit 2):
+
+.. code-block:: text
+
+   Startpoint: u_mode.choice_carried[51]$_DFF_P_
+   Endpoint: u_mode.decision_mode[1]$_SDFFCE_PP0P_
+    3    7.0  117.1  131.0  782.1 ^ u_mode.choice_carried[51]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    1    1.4   42.2   41.6  823.8 v spare_66_0_oai21x1_10/Y (OAI21x1_ASAP7_75t_R)
+    1    1.4   38.6   28.1  851.9 ^ spare_66_0_nor2x1_2/Y (NOR2x1_ASAP7_75t_R)
+    1    1.7   52.4   27.7  879.5 v spare_66_1_aoi21x1_7/Y (AOI21x1_ASAP7_75t_R)
+    9    9.5  110.0  104.6  984.1 v _107176_/Y (OR3x1_ASAP7_75t_R)
+    7   10.5  175.8  121.4 1105.5 ^ _107178_/Y (NAND2x1_ASAP7_75t_R)
+    1    9.2  138.7  114.1 1219.7 v _141920_/Y (INVx1_ASAP7_75t_R)
+                            1228.0   data arrival time
+                            1497.3   data required time
+                             269.3   slack (MET)
+
+Taking each gate of change 1 beside its own inputs instead used two groups
+and left 266.6 ps, so the script takes them all from the group nearest
+the equal register and the select. The design's worst setup
+(``u_rate.activity_adjust[0]``) and hold (``spare_5_flop_1/SI``) paths
+do not pass through either change. A fresh session on this database reads
+-21.7 ps, where the clock-tree stage's own report read +1.9 ps in its
+session. The trial compares before and after in one session, so its
+figures are not affected by this.
+
+Routed database
+---------------
+
+The same command on r09's ``5_route.odb``, started as soon as it was
+written, with 4 threads. Memory was capped at 6 GB because the machine's
+other flow runs share it, and the run was stopped at that cap after 12
+min 38 s, as the detailed router began its first pass (peak resident size
+6,494,824 KB). The
+changes, spare cells, clock leaf and scan chain came out exactly as on
+the clock-tree database. The figures before the change, with extracted
+parasitics, are these:
+
+.. code-block:: text
+
+   [INFO RCX-0045] Extract 96809 nets, 921032 rsegs, 921032 caps, 1212176 ccs
+   Base: setup WNS -26.4 ps at slow (TNS -28.9 ps) at u_hasher.hash_match$_DFFE_PP_/D,
+         hold WNS -56.3 ps at fast at u_output.word[22]$_DFFE_PP_/SI
+   Mode select before the change: worst setup slack 359.4 ps at slow, worst hold slack 38.3 ps at fast
+   [INFO DRT-0267] cpu time = 00:01:14, elapsed time = 00:00:23, memory = 5856.73 (MB), peak = 6065.36 (MB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+
+The design figures are those that r08's ECO stage read on its routed
+database. Before the change the mode select has 359.4 ps with extracted
+parasitics against 341.7 ps with the placement estimate, so the estimate
+was pessimistic for this path. The figure after the change with
+extracted parasitics is still to be read. To finish the routed
+trial, the session must hold the extracted design, the incremental global
+route and the detailed router together, which needs more than 6.5 GB at 4 threads.
+Either the trial runs when the memory is free, or the extraction before
+the change moves to a session of its own.
+
+Not run on the routed database: detailed routing of the changed nets, the
+routing violation count, the M1 comparison, and every figure after the
+change.
+
+Not checked
+-----------
+
+- Equivalence of the trial netlist to changed RTL. The gate functions
+  were derived by hand from the netlist, with the QN polarity checked
+  against ``decision_colors`` and the synthesized netlist.
+- The ``shift`` mode and the scan shift simulation on the trial netlist.
+- The M1 enclosure of new V1 vias against the pin shapes, and the layout
+  XOR, which only the respin's GDS can show.
+- Sign-off of the trial database.
