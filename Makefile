@@ -24,7 +24,7 @@ GLOBAL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/
 DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
-ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/clock_balance.tcl constraints/func.sdc
+ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_supplies.tcl flow/clock_balance.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
 VIEWS_INPUTS := flow/config.mk flow/views.tcl constraints/func.sdc
 
@@ -69,10 +69,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl) do-5_1_grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Timing ECO on the routed database, written where ORFS's fill step would put its database
+# Timing ECO on the routed database, written where ORFS's fill step would put its database.
+# ECO_SCRIPT=flow/eco_supplies.tcl only connects the fillers' supplies (run r09).
+ECO_SCRIPT ?= flow/eco.tcl
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	rm -f $@
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
 # Final database, extraction and report, then the GDS

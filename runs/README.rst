@@ -91,6 +91,26 @@ of macros. Commit is the one whose files the run used.
      - 31,569 after the first pass
      - as r06
      - r07_detailed_route_trial.rst
+   * - r08
+     - 84b1aa1 (stages through the tree of b282df4)
+     - detailed route; the ECO was still routing at the end of the session
+     - -26.4 (extracted)
+     - -0.029
+     - -56.3 ps at FF in func, -311 ps in shift
+     - 0
+     - 0 (router)
+     - 14,960 (as r09)
+     - r08_routed.rst
+   * - r09
+     - b5c4a7d to routing, ECO of 07be2f1 (stopped), final of the routed database
+     - GDS and the whole sign-off (20 checks pass, runs/signoff.csv)
+     - -26.4 (sign-off)
+     - -0.029
+     - -56.3 ps at FF in func, -311 ps at SS in shift
+     - 0
+     - 0 (router); sign-off DRC passes
+     - 14,960 (sign-off)
+     - r09_final.rst
    * - respin trial
      - database of r09 (b5c4a7d), trial script of this record's commit
      - both late changes on the clock-tree database; on the routed

@@ -1,0 +1,18 @@
+name,figure,value
+rustaq_rc,bench_cycles_per_block,16
+rustaq_rc,bench_decision_latency_cycles,28
+rustaq_rc,bench_idle_end_ns,23393.5
+rustaq_rc,bench_idle_start_ns,21443.8
+rustaq_rc,cell_area_um2,14960.3
+rustaq_rc,core_area_um2,33564.9
+rustaq_rc,die_area_um2,35170.6
+rustaq_rc,excepted_endpoints,1658
+rustaq_rc,exceptions,16
+rustaq_rc,hold_slack_ns,-0.311209
+rustaq_rc,max_delays_ns,0.952
+rustaq_rc,period_ns,0.952
+rustaq_rc,power_mw,85.7554
+rustaq_rc,setup_slack_ns,-0.026414
+rustaq_rc,synth_cells,87946
+rustaq_rc,timed_endpoints,69656
+rustaq_rc,wire_length_um,572242
