@@ -25,13 +25,21 @@ def strap_centers(net_name):
 
 
 # One bump per rail every 40 um along and across the straps
-# VSS bumps sit half a pitch off the VDD ones in both directions, as in a staggered array.
+# VSS bumps sit half a pitch off the VDD ones in both directions, as in a staggered array. Each
+# bump lands on the strap of its rail nearest to its column.
+first_column = strap_centers("VDD")[0][0] if strap_centers("VDD") else 0.0
 sites = {}
 for net_name, phase in (("VDD", 0.0), ("VSS", 0.5)):
     straps = strap_centers(net_name)
     if not straps:
         sys.exit(f"no {LAYER} straps on {net_name}")
-    columns = straps[0::2] if phase == 0.0 else straps[1::2]
+    columns = []
+    target = first_column + phase * BUMP_PITCH_UM
+    while target <= die.xMax() / dbu:
+        nearest = min(straps, key=lambda strap: abs(strap[0] - target))
+        if abs(nearest[0] - target) <= BUMP_PITCH_UM / 4 and nearest not in columns:
+            columns.append(nearest)
+        target += BUMP_PITCH_UM
     center = die.yMin() / dbu + die_height / 2 + phase * BUMP_PITCH_UM
     reach = int(die_height // BUMP_PITCH_UM) + 1
     points = []
