@@ -1,4 +1,4 @@
-# Clock arrival procedures for the ECO stage
+# Clock balance and repair procedures, after the tree (clock_repair.tcl) and in the ECO (eco.tcl)
 
 # Clock arrival at a register clock pin, in ps, midway between early and late as the port
 # budgets count it
@@ -51,6 +51,16 @@ proc port_registers {{skip {clk ring_clk rst_n ring_rst_n scan_en test_mode scan
         }
     }
     return [dict values $found]
+}
+
+# Port registers clocked by one clock
+proc clock_port_registers {clock} {
+    sta::worst_slack_cmd max
+    set registers {}
+    foreach inst [port_registers] {
+        if {[clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] $clock slow] ne ""} { lappend registers $inst }
+    }
+    return $registers
 }
 
 # A buffer from net to the given loads (iterms or bterms), placed at x y in DBU
@@ -217,6 +227,7 @@ proc buffer_open_ports {cell} {
 
 # {register {corner ps}} for the registers of one clock, and {mean {corner ps}}
 proc port_register_arrivals {registers clock} {
+    sta::worst_slack_cmd max
     set arrivals {}
     foreach corner {slow fast} {
         dict set arrivals mean $corner [mean_clock_arrival $clock $corner]
@@ -314,5 +325,25 @@ proc balance_port_registers {registers clock extracted estimated limit} {
             utl::report "Port registers: [llength $pins] early clock pins on $leaf behind a buffer"
         }
         estimate_parasitics -placement
+    }
+}
+
+# Hold in shift mode
+# The functional SDC leaves hold between the clocks unchecked, because they are asynchronous
+# there. For shift, those checks come back and the test controls are held as the shift SDC
+# holds them; the clock edges coincide at zero in both modes, so the hold checks are the
+# shift mode's. The functional constraints are restored afterwards.
+proc repair_shift_hold {args} {
+    set crossings {{clk ring_clk} {ring_clk clk}}
+    foreach pair $crossings {
+        unset_path_exceptions -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
+    }
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    utl::report [format "Shift mode before repair: hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    repair_timing -hold {*}$args
+    utl::report [format "Shift mode after repair: hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    foreach pair $crossings {
+        set_false_path -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
     }
 }

@@ -1,6 +1,7 @@
 # After the clock tree (ORFS POST_CTS_TCL): SRAM clocks, port budgets, repair
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Leaf nets below a clock net, through tree buffers only, that clock registers
 proc register_leaves {net} {
@@ -25,10 +26,6 @@ proc register_leaves {net} {
         if {$registers > 0} { lappend leaves $net }
     }
     return $leaves
-}
-
-proc center {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # SRAM clock pins on the register tree
@@ -64,6 +61,31 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock-pin slew, 60 ps at TT
+# On placement estimates the SS slew reads about a third above the routed TT figure, so the
+# bar here is 80 ps at SS.
+repair_clock_slew 80.0
+
+# Port registers within 5% of the period (47.6 ps) of the mean arrival
+# Routing moves single registers by up to about 15 ps against the estimate, so the target
+# leaves that much.
+set port_registers [clock_port_registers clk]
+set estimated [port_register_arrivals $port_registers clk]
+balance_port_registers $port_registers clk $estimated $estimated 30.0
+
+# ring_clk delay line
+# In shift mode one tester clock drives clk and ring_clk, so their crossing paths are timed
+# together. The ring tree is much shallower than the clk tree, and its registers would be
+# clocked about 190 ps early at FF, so its root gets buffers until both mean arrivals agree.
+set ring_target [mean_clock_arrival clk fast]
+set delay_buffers [delay_clock_root ring_clk $ring_target BUFx4_ASAP7_75t_L]
+utl::report [format "ring_clk delay line: %d buffers, mean arrival at FF %.1f ps for %.1f ps" \
+    $delay_buffers [mean_clock_arrival ring_clk fast] $ring_target]
+
+# A buffer at every data port
+buffer_open_ports BUFx2_ASAP7_75t_R
+estimate_parasitics -placement
+
 # Slew, capacitance and fanout
 # Nothing else repairs them before routing (SKIP_INCREMENTAL_REPAIR). Without this step
 # global routing read 98 slew violations, up to 126 ps, many on the scan and data inputs of
@@ -77,6 +99,8 @@ repair_design_helper
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
+repair_shift_hold -hold_margin 5
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,10 +33,7 @@ report_eco_slack Routed
 
 # Clock arrivals as extracted, to correct the placement estimates used while editing
 set_wire_rc -clock -layer M5
-set port_registers {}
-foreach inst [port_registers] {
-    if {[clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] clk slow] ne ""} { lappend port_registers $inst }
-}
+set port_registers [clock_port_registers clk]
 set extracted [port_register_arrivals $port_registers clk]
 set ring_extracted [mean_clock_arrival ring_clk fast]
 
@@ -85,22 +82,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -verbose
 
 # Hold in shift mode
-# The functional SDC leaves hold between the clocks unchecked, because they are asynchronous
-# there. For shift, those checks come back and the test controls are held as the shift SDC
-# holds them; the clock edges coincide at zero in both modes, so the hold checks are the
-# shift mode's. The functional constraints are restored afterwards.
-set crossings {{clk ring_clk} {ring_clk clk}}
-foreach pair $crossings {
-    unset_path_exceptions -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
-}
-set_case_analysis 1 [get_ports {scan_en test_mode}]
-utl::report [format "Shift mode before repair: hold %.1f ps" [slack min]]
-repair_timing -hold -hold_margin 5 -verbose
-utl::report [format "Shift mode after repair: hold %.1f ps" [slack min]]
-unset_case_analysis [get_ports {scan_en test_mode}]
-foreach pair $crossings {
-    set_false_path -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
-}
+repair_shift_hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
 report_eco_slack "Repaired, placement parasitics"
 
