@@ -358,12 +358,13 @@ from the mean arrival.
 The port registers must see the clock within 5% of the period (47.6 ps)
 of the mean arrival of ``clk``. Synthesis gives every enable shared by
 eight flip-flops or more its own clock gate, and the registers behind such
-a gate sit about 60 ps late. The ECO stage moves each such gate one buffer
-nearer the root until its port registers are within 36 ps at SS and at
-FF, and an SRAM
-whose clock pins hang on a register leaf gets a buffer of its own beside
-the macro, so that the long wire to the macro's pins does not slow the
-leaf's clock edge.
+a gate sit about 60 ps late. Right after the tree each such gate moves
+one buffer nearer the root until its port registers are within 30 ps of
+the mean at SS and at FF on placement estimates, which leaves about 15 ps
+for routing. An SRAM whose clock pins hang on a register leaf gets a
+buffer of its own beside the macro, so that the long wire to the macro's
+pins does not slow the leaf's clock edge. The ECO on the routed database
+runs the same steps again on extracted arrivals.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the port and act through
 a two-stage synchronizer in their own domain. Every other reset is
@@ -491,6 +492,17 @@ left beside them. The power grid has M1 rails and M2 followpins, M5 and M6
 straps over the core and over the macros' M4 pins, and M7 to M9 straps
 above. Signals route on M2 to M7. The static drop is judged with the
 supply fed at bump sites on the M9 straps at a 40 um pitch per rail.
+M9 is thin (0.4 ohm a square), so the current of each bump spreads
+mainly through the M8 and M9 mesh. With strap pairs every 20 um that
+mesh alone cost about 20 mV around every bump (run r09), and M8 and M9
+therefore carry a pair every 5 um, which they can because no signal
+uses them. A two-port SRAM draws about 12 mA at full load, and with the
+core's straps alone it reached M6 through only five via crossings, so
+every macro carries dense M5 and M6 straps of its own (1.08 and 2.7 um
+pitch) and M7 pairs come every 5.4 um. On r09's placement and power,
+that grid read 1.53% on VDD and 1.59% on VSS in a sign-off IR run on a
+scratch copy with the grid rebuilt, against 3.40% and 2.86% with the
+denser M8 and M9 alone.
 
 Names
 -----

@@ -87,9 +87,20 @@ repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
 report_eco_slack "Repaired, placement parasitics"
 
 # A repair that can't be legalized stops the stage
+# Cells that the ECO left alone are locked meanwhile, so that only new and resized cells move
+# and the wires of their neighbours stay.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 if {[catch {detailed_placement} message]} {
     utl::error FLW 931 "ECO cells could not be legalized: $message"
 }
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Wires of every net on a new, moved or resized cell are routed again
