@@ -24,7 +24,7 @@ GLOBAL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/
 DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
-ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_supplies.tcl flow/clock_balance.tcl constraints/func.sdc
+ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_supplies.tcl flow/extract.tcl flow/clock_balance.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
 VIEWS_INPUTS := flow/config.mk flow/views.tcl constraints/func.sdc
 
@@ -72,8 +72,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 # Timing ECO on the routed database, written where ORFS's fill step would put its database.
 # ECO_SCRIPT=flow/eco_supplies.tcl only connects the fillers' supplies (run r09).
 ECO_SCRIPT ?= flow/eco.tcl
+# The routed database is extracted in a process of its own first (extract.tcl).
+EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	rm -f $@
+	$(if $(filter flow/eco.tcl,$(ECO_SCRIPT)),$(EXTRACT) RUN_LOG_NAME_STEM=5_4_extract \
+		EXTRACT_DATABASE=$(abspath $(RESULTS)/5_route.odb) EXTRACT_SPEF=$(abspath $(RESULTS)/5_4_eco_before.spef))
 	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
 
@@ -98,9 +102,13 @@ $(VIEWS)/rustaq_rc.lef: $(RESULTS)/6_final.gds $(STAMPS)/views.sum
 # stage's files change
 TRIAL_DATABASE ?= $(RESULTS)/5_route.odb
 TRIAL_WORK ?= $(WORK)/respin_trial
+TRIAL_RESULTS = $(TRIAL_WORK)/results/asap7/rustaq_rc/base
 respin-trial:
-	mkdir -p $(TRIAL_WORK)
+	mkdir -p $(TRIAL_WORK) $(TRIAL_RESULTS)
 	cp $(TRIAL_DATABASE) $(TRIAL_WORK)/
+	$(EXTRACT) RUN_LOG_NAME_STEM=respin_trial_extract WORK_HOME=$(TRIAL_WORK) \
+		EXTRACT_DATABASE=$(abspath $(TRIAL_WORK)/$(notdir $(TRIAL_DATABASE))) \
+		EXTRACT_SPEF=$(abspath $(TRIAL_RESULTS))/respin_trial_$(basename $(notdir $(TRIAL_DATABASE)))_before.spef
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 		WORK_HOME=$(TRIAL_WORK) NUM_CORES=$(NUM_CORES) run RUN_SCRIPT=$(abspath eco/trial/respin_trial.tcl) \
 		RUN_LOG_NAME_STEM=respin_trial_$(basename $(notdir $(TRIAL_DATABASE))) \

@@ -10,17 +10,17 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics at both corners
-# The rules are one set for ASAP7, so the same SPEF serves SS and FF.
-define_process_corner -ext_model_index 0 X
-proc read_extracted {name} {
-    set spef $::env(RESULTS_DIR)/$name.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# extract_parasitics rewrites the encoding of every routed wire in memory, and the detailed
+# router then misreads the wires it should keep (a million violations in r09's ECO). So the
+# routed database is extracted by extract.tcl in a process of its own before this one, and
+# here only after the database is written. The rules are one set for ASAP7, so the same SPEF
+# serves SS and FF.
+proc read_extracted {spef} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
 }
-read_extracted 5_4_eco_before
+read_extracted $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 proc slack {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
@@ -125,9 +125,12 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 connect_supplies
 
-# Figures after the ECO
-read_extracted 5_4_eco_after
-report_eco_slack "After the ECO"
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Figures after the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_extracted $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_eco_slack "After the ECO"

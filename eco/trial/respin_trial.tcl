@@ -28,7 +28,10 @@ set_propagated_clock [all_clocks]
 suppress_message STA 1010
 
 # Parasitics: placement estimates on the tree database, extraction on the routed one
-# The extraction rules are one set for ASAP7, so one SPEF serves both corners.
+# The extraction rules are one set for ASAP7, so one SPEF serves both corners. extract_parasitics
+# rewrites every routed wire in memory, which the detailed router then misreads, so the base
+# is extracted by extract.tcl in a process of its own, and this one extracts only after the
+# trial database is written.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
 }
@@ -39,8 +42,12 @@ proc load_parasitics {when} {
         return
     }
     set spef $::env(RESULTS_DIR)/respin_trial_${stage}_$when.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    if {$when ne "before"} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+    } elseif {![file exists $spef]} {
+        utl::error FLW 951 "No extraction of the base database: $spef"
+    }
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -578,6 +585,9 @@ if {$routed} {
     utl::report "M1 routing shapes: [llength $metal_before] before, [llength $metal_after] after; $removed removed, $added added"
 }
 
+write_db $::env(RESULTS_DIR)/respin_trial_$stage.odb
+write_verilog $::env(RESULTS_DIR)/respin_trial_$stage.v
+
 # Figures after the change
 load_parasitics after
 design_slack "Trial"
@@ -598,5 +608,3 @@ report_paths "Flag read, fast hold" -through [sta::find_net [$flag_read getName]
 utl::report "Flag flip-flop D: setup [worst_slack -to $flag_d_pin -path_delay max -scenes slow] ps at slow, hold [worst_slack -to $flag_d_pin -path_delay min -scenes fast] ps at fast"
 utl::report "Flag read: setup [worst_slack -through [sta::find_net [$flag_read getName]] -path_delay max -scenes slow] ps at slow, hold [worst_slack -through [sta::find_net [$flag_read getName]] -path_delay min -scenes fast] ps at fast"
 
-write_db $::env(RESULTS_DIR)/respin_trial_$stage.odb
-write_verilog $::env(RESULTS_DIR)/respin_trial_$stage.v
