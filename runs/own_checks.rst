@@ -125,14 +125,63 @@ so the figure follows the gating. Probe inputs with a SAIF cut to 40% of
 the pins and a SPEF with a renamed net failed too (annotation 0.402, and
 OpenSTA warning 1650).
 
+The workload run used the kit's sequential models at first. On a
+clock-tree netlist of the RTL with the rate controller's gate (4_cts of
+a36432b, no parasitics) they gave a wrong QP at decision 602 of the full
+window, so the check could not judge that netlist. The run now takes the
+project's two-state sequential models, as the scan run does, and the
+figures on the r09 netlist do not move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Sequential models
+     - Full load
+     - Idle
+     - Idle of full
+   * - r09 final, with SPEF
+     - kit
+     - 34.439 mW
+     - 8.249 mW
+     - 24.0%
+   * - r09 final, with SPEF
+     - project
+     - 34.440 mW
+     - 8.249 mW
+     - 24.0%
+   * - 4_cts of a36432b
+     - kit
+     - not reached
+     - not reached
+     - FAIL at decision 602
+   * - 4_cts of a36432b
+     - project
+     - 30.751 mW
+     - 2.832 mW
+     - 9.2%
+
+.. code-block:: text
+
+   IDLE POWER FAIL full run: BENCH FAIL workload decision 602 at cycle 10694: got 08510008400020c9 (mode 1 qp 50 ...), expected 08510008400020cd (mode 1 qp 51 ...)
+   IDLE POWER PASS idle 2.832 mW, full 30.751 mW, ratio 0.0921
+
+Verilator rejects the netlist written from that database, because the
+port buffers and the ``ring_clk`` delay cells are named after their output
+nets (36 instances, for example ``port_buffer_scan_in_0_``). Both runs of
+it used a copy with those instances renamed. A copy of the r09 netlist with
+the D pin of ``u_output.dec_data[5]`` tied low fails at decision 0 with the
+new models, and a truncated one fails in the Verilator build.
+
 What these runs leave out
 -------------------------
 
 Neither simulation has delays: shift timing and the lockup latches' timing
-are judged by the ``shift`` mode of sign-off. The scan run uses the
-project's own two-state models of the sequential cells, because Verilator
-evaluates the kit's UDP tables without nonblocking semantics; they were
-compared with the kit's function in small tests only. The four-state run
+are judged by the ``shift`` mode of sign-off. The scan and idle power
+runs use the project's own two-state models of the sequential cells,
+because Verilator evaluates the kit's UDP tables without nonblocking
+semantics; they were compared with the kit's function in small tests and
+on the r09 idle power figures only. The four-state run
 holds ``dec_ready`` and ``wb_ready`` low and does not check the outputs
 between the assertion of reset and its 8th clock edge. The idle power
 figures are zero-delay (no glitch power), at TT only, with the SRAMs left

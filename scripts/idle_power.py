@@ -13,6 +13,8 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from gate_cells import two_state_models
+
 ROOT = Path(__file__).resolve().parent.parent
 IDLE_LIMIT = 0.15
 MIN_ANNOTATED = 0.90
@@ -71,36 +73,6 @@ def flavours_in(netlist_text):
     if unknown or not suffixes:
         raise CheckFailed(f"no ASAP7 cells of a known threshold flavour in the netlist ({sorted(unknown)})")
     return sorted(suffixes)
-
-
-def write_cell_models(model_folder, suffixes, folder):
-    """Run-time copies of the kit's RVT models, one per flavour in use.
-
-    Verilator never drives a model's timing-check notifier, but as a variable it becomes an
-    event trigger of every flip-flop (about 17,000 of them), so the copies tie it low. The cells
-    are not traced: their pin activity is that of the nets they connect.
-    """
-    sources = sorted(model_folder.glob("asap7sc7p5t_*_RVT_TT_*.v"))
-    if len(sources) < 5:
-        raise CheckFailed(f"RVT cell models missing in {model_folder}")
-    folder.mkdir(parents=True, exist_ok=True)
-    written = []
-
-    # The RVT copy comes first in any case, because it defines the primitives.
-    for suffix in ["R"] + [suffix for suffix in suffixes if suffix != "R"]:
-        parts = ["// verilator tracing_off\n"]
-        for source in sources:
-            text = source.read_text()
-            text = re.sub(r"^(\s*)reg notifier;", r"\1wire notifier = 1'b0;", text, flags=re.M)
-            if suffix != "R":
-                # Primitives are already defined by the RVT copy
-                text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.M | re.S)
-                text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text)
-            parts.append(text)
-        target = folder / f"cells_{FLAVOURS[suffix]}.v"
-        target.write_text("".join(parts))
-        written.append(target)
-    return written
 
 
 def liberty_files(platform, suffixes, macros):
@@ -364,7 +336,10 @@ def main():
 
         # Models and libraries
         suffixes = flavours_in(netlist_text)
-        cell_models = write_cell_models(platform / "verilog" / "stdcell", suffixes, work / "cells")
+        try:
+            cell_models = two_state_models(work / "cells", suffixes)
+        except FileNotFoundError as error:
+            raise CheckFailed(str(error))
         liberty = liberty_files(platform, suffixes, design["macros"])
         log(f"netlist  {netlist}")
         log(f"spef     {spef or 'none, pin capacitance only'}")

@@ -3,17 +3,16 @@
 
 import argparse
 import hashlib
-import os
 import random
 import re
-import shutil
 import subprocess
 import sys
 import time
 from pathlib import Path
 
+from gate_cells import two_state_models
+
 PROJECT = Path(__file__).resolve().parent.parent
-STDCELL = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 CHAINS = 16
 EXTRA_CYCLES = 1024
 THREADS = 4
@@ -163,23 +162,11 @@ def failed(text):
 
 
 def cell_models(work):
-    """The kit's combinational models with _L and _SL copies, beside the project's sequential ones."""
-    folder = work / "cells"
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-    sources = sorted(p for p in STDCELL.glob("asap7sc7p5t_*_RVT_*.v") if "_SEQ_" not in p.name)
-    if len(sources) < 4:
-        failed(f"cell models missing in {STDCELL}")
-    sources.append(PROJECT / "tb/scan/sequential_cells.sv")
-    files = []
-    for source in sources:
-        text = source.read_text()
-        for flavor in ("R", "L", "SL"):
-            target = folder / f"{source.stem}_{flavor}{source.suffix}"
-            target.write_text(text if flavor == "R" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text))
-            files.append(target)
-    return files + sorted((PROJECT / "tb/models").glob("*.v"))
+    """Two-state cell models and the SRAM models."""
+    try:
+        return two_state_models(work / "cells") + sorted((PROJECT / "tb/models").glob("*.v"))
+    except FileNotFoundError as error:
+        failed(str(error))
 
 
 def build(netlist, work):

@@ -2,16 +2,15 @@
 """Four-state reset run of a gate-level netlist in Icarus, with no control output unknown afterwards."""
 
 import argparse
-import os
 import re
-import shutil
 import subprocess
 import sys
 import time
 from pathlib import Path
 
+from gate_cells import four_state_models
+
 PROJECT = Path(__file__).resolve().parent.parent
-STDCELL = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
 CONTROLS = ["pix_ready", "prev_ready", "dec_valid", "wb_valid", "ring_out_valid"]
 COMPILE_SECONDS = 900
 RUN_SECONDS = 900
@@ -23,22 +22,11 @@ def failed(text):
 
 
 def cell_models(work):
-    """The kit's models with _L and _SL copies, and the SRAM models."""
-    folder = work / "cells"
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-    sources = sorted(STDCELL.glob("asap7sc7p5t_*_RVT_*.v"))
-    if len(sources) < 5:
-        failed(f"cell models missing in {STDCELL}")
-    files = []
-    for source in sources:
-        text = source.read_text()
-        for flavor in ("R", "L", "SL"):
-            target = folder / f"{source.stem}_{flavor}.v"
-            target.write_text(text if flavor == "R" else re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text))
-            files.append(target)
-    return files + sorted((PROJECT / "tb/models").glob("*.v"))
+    """The kit's four-state cell models and the SRAM models."""
+    try:
+        return four_state_models(work / "cells") + sorted((PROJECT / "tb/models").glob("*.v"))
+    except FileNotFoundError as error:
+        failed(str(error))
 
 
 def run(command, log, seconds):
