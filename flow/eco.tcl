@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] unique_names.tcl]
 
 # Port budgets of the built tree
 set ::clock_tree_built 1
@@ -124,6 +125,7 @@ global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 connect_supplies
+rename_clashing_nets
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
