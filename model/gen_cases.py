@@ -576,7 +576,30 @@ def clamp_sample(value):
     return min(1023, max(0, value))
 
 
-def case_sessions():
+def top_shift_block():
+    """Mid-grey block whose cheapest candidate at qp_block 49 is QP 50, with bit 6 of its bit sum clear.
+
+    Each component carries four Hadamard patterns as twice the majority of three of them, at
+    amplitudes 181 to 190 (class 2 at QP 48 and 49, class 1 at QP 50), and a fifth one at 110 to
+    140 (class 1 throughout). At QP 50 that is 258 bits, and the cost is 24 below that of QP 48.
+    """
+    layout = (
+        (185, 120, ((1, 0), (0, 1), (2, 0)), (0, 2)),
+        (190, 110, ((0, 2), (4, 0), (0, 4)), (1, 0)),
+        (181, 140, ((1, 1), (2, 2), (4, 4)), (0, 4)),
+    )
+    samples = []
+    for major, minor, singles, extra in layout:
+        triple = tuple(x ^ y ^ z for x, y, z in zip(*singles))
+        terms = [(major, pattern) for pattern in singles] + [(-major, triple), (minor, extra)]
+        samples.append([[512 + sum(weight * rc.hadamard_sign(a, r) * rc.hadamard_sign(u, c)
+                                   for weight, (a, u) in terms)
+                         for c in range(8)] for r in range(8)])
+    return [[samples[0][r][c] | samples[1][r][c] << 10 | samples[2][r][c] << 20 for c in range(8)]
+            for r in range(8)]
+
+
+def sessions_traffic(top_blocks):
     case = CaseBuilder("sessions", "every session at its own target, QPs spread over the rate shifts", 909)
 
     # Sessions 3 and 15 keep the reset TARGET of 256, and the others get a few bits each. The
@@ -602,14 +625,36 @@ def case_sessions():
             video = desktop_video(case.rng, session, 6, 6, 1)
         video.zero_first_previous = True
         videos.append(video)
+    for session, index in top_blocks:
+        videos[session].pictures[1].set_block(index % 6, index // 6, top_shift_block())
     for _ in range(6):
         for video in videos:
             case.send_slice(video, 1)
+    return case
+
+
+def case_sessions():
+    # The first block at qp_block 49 of three sessions becomes a top-shift block. Its QP rests on
+    # earlier blocks alone, so the second run gives it the same qp_block.
+    plain = sessions_traffic(())
+    sent = {}
+    top_blocks = {}
+    for beats, result in zip(plain.blocks, plain.results):
+        session = rc.block_markers(beats[0]).session
+        index = sent.get(session, 0)
+        sent[session] = index + 1
+        if result.qp_block == 49 and session not in top_blocks and len(top_blocks) < 3:
+            top_blocks[session] = index
+    assert len(top_blocks) == 3, "sessions: too few sessions reach qp_block 49"
+    case = sessions_traffic(top_blocks.items())
 
     for shift in range(3):
         chosen = [r for r in case.results
                   if r.decision.mode == rc.MODE_TRANSFORM and min(r.qp_block + 1, rc.QP_LIMIT) >> 3 == shift]
         assert len(chosen) >= 10, f"sessions: too few transform blocks at rate shift {shift}"
+    tops = [r for r in case.results if r.qp_block == 49 and r.decision.mode == rc.MODE_TRANSFORM
+            and r.decision.qp == 50 and not (r.decision.estimate - 8) & 64]
+    assert len(tops) >= 3, "sessions: too few blocks decided at QP 50 with bit 6 of the bit sum clear"
     return case
 
 
@@ -765,12 +810,13 @@ def basis_block(patterns):
             for r in range(8)]
 
 
-def send_frame(case, session, rows, actions=None, breaks=None, gap=0):
+def send_frame(case, session, rows, actions=None, breaks=None, gap=0, continued=False):
     """Send block rows of 8x8 blocks as one frame and slice, with random previous-row words.
 
     actions maps (row, column) to a call made just before that block. breaks maps a row to a
     call that sends other traffic ahead of it, and the frame's slice then ends before that row
-    and a new one starts with it. gap puts idle cycles before the first block.
+    and a new one starts with it. gap puts idle cycles before the first block. A continued frame
+    goes on from the session's last block row, without frame_first.
     """
     actions = actions or {}
     breaks = breaks or {}
@@ -786,8 +832,9 @@ def send_frame(case, session, rows, actions=None, breaks=None, gap=0):
             slice_first = column == 0 and (row_index == 0 or row_index in breaks)
             slice_last = last_column and (row_index == len(rows) - 1 or row_index + 1 in breaks)
             beats = block_beats_of(block)
-            beats[0] |= markers_of(session, frame_first=int(first), slice_first=int(slice_first),
-                                   slice_last=int(slice_last), row_last=int(last_column))
+            beats[0] |= markers_of(session, frame_first=int(first and not continued),
+                                   slice_first=int(slice_first), slice_last=int(slice_last),
+                                   row_last=int(last_column))
             if (row_index, column) in actions:
                 actions[(row_index, column)]()
             case.add_block(beats, gap if first else 0)
@@ -802,6 +849,8 @@ def case_row_end():
     climber = 12
     levels_session = 10
     opener = 7
+    sharer = 6
+    first_framer = 3
     closing_delays = (9, 10, 11, 12)
     climbing_delays = range(16)
     case.configure(rc.REG_CONTROL, 0x1)
@@ -815,6 +864,7 @@ def case_row_end():
     case.configure(rc.REG_STATS_BASE + neighbour, chains[5] - 1)
     case.configure(rc.REG_TARGET + climber, 0)
     case.configure(rc.REG_STATS_BASE + opener, 120)
+    case.configure(rc.REG_STATS_BASE + sharer, 52)
 
     def flat_rows(count, blocks=width):
         return [[flat_block(random_color(case.rng)) for _ in range(blocks)] for _ in range(count)]
@@ -915,6 +965,44 @@ def case_row_end():
         offsets.setdefault(rc.block_markers(beats[0]).session, []).append(result.row_offset)
     assert offsets[opener][-18:] == [1] * 16 + [0, 0], "row_end: the opener's offsets are not +1 then 0"
     assert offsets[interrupted][-2:] == [0, 0], "row_end: the interrupted session's offset is not 0"
+
+    # Three waiting writes of bank 1, as in the killed event above: beats read three odd entries
+    # on consecutive cycles, a row-start read holds back the first write and the row-end write of
+    # a fourth entry the next one, so the third beat waits in the bank's third slot. Sessions 1, 11
+    # and 9 first close row 0 in frames of eight block rows, so their beats are legal and their next
+    # frames read the entries back. The first two beats carry the estimates and the third twice
+    # its estimate, so only the third session's next frame starts at +1, and only if every word
+    # went to its own entry. Session 13's frame of eight rows makes its next frame start with a read.
+    waiting = (1, 11, 9)
+    ender = 5
+    reader = 13
+    for session in waiting + (reader,):
+        send_frame(case, session, flat_rows(8, 1))
+
+    def three_slots():
+        for index, session in enumerate(waiting):
+            actual = case.row_estimate(session, 0) * (2 if index == 2 else 1)
+            case.feedback(session, 0, actual, mode=FEEDBACK_TIMED, delay=killed_delay + index)
+
+    send_frame(case, ender, flat_rows(7) + flat_rows(1, wide), actions={(7, wide - 1): three_slots})
+    send_frame(case, reader, flat_rows(1, wide), gap=slot_gap)
+    for session in waiting:
+        send_frame(case, session, flat_rows(1))
+
+    # The first-frame state holds for row starts within a frame too. The sharer's row 0 is the
+    # first framer's row 1, entry 52. The sharer's next frame flushes that row, and a beat then
+    # gives it twice its estimate as actual bits. The first framer, still in the frame it began
+    # with every other session, goes on for eight more block rows, and its row 1 must start at
+    # offset 0.
+    send_frame(case, sharer, flat_rows(1))
+    case.feedback(sharer, 0, 2 * case.row_estimate(sharer, 0))
+    send_frame(case, first_framer, flat_rows(8, 1), continued=True)
+
+    offsets = {}
+    for beats, result in zip(case.blocks, case.results):
+        offsets.setdefault(rc.block_markers(beats[0]).session, []).append(result.row_offset)
+    assert [offsets[session][-2] for session in waiting] == [0, 0, 1], "row_end: bank 1 offsets are not 0, 0, 1"
+    assert offsets[first_framer][-1] == 0, "row_end: a row start in the first frame took the entry's offset"
 
     for beats, result in zip(case.blocks, case.results):
         if rc.block_markers(beats[0]).session in chains:

@@ -1100,14 +1100,19 @@ module rustaq_rc_tb;
     idle_main_reset_pass(400, 6);
   endtask
 
-  task automatic test_case(input string name);
-    if (!load_case(name)) return;
-    startup();
-    configure();
+  // One pass of the loaded case, then the status registers
+  task automatic checked_pass();
     start_pass();
     run_traffic();
     end_pass();
     check_status_registers();
+  endtask
+
+  task automatic test_case(input string name);
+    if (!load_case(name)) return;
+    startup();
+    configure();
+    checked_pass();
   endtask
 
   // Both resets again as at power-on, with the bench's record of earlier traffic cleared
@@ -1131,10 +1136,7 @@ module rustaq_rc_tb;
     if (!load_case("sessions")) return;
     fresh_start();
     configure();
-    start_pass();
-    run_traffic();
-    end_pass();
-    check_status_registers();
+    checked_pass();
   endtask
 
   // A configuration transfer without restart bits, during the first idle gap, must leave every session as it was
@@ -1500,10 +1502,7 @@ module rustaq_rc_tb;
     // Whole case again from a restart
     configure();
     spaced_write(OFFSET_SESSION_RESTART, 32'hFFFF);
-    start_pass();
-    run_traffic();
-    end_pass();
-    check_status_registers();
+    checked_pass();
   endtask
 
   task automatic test_ring_regs();
