@@ -5,6 +5,20 @@ load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] unique_names.tcl]
 
+# The clock tree stage already used the names that the balance procedures give (delay line,
+# port delays, SRAM clock buffers), so a buffer added here takes a free one.
+rename insert_buffer_at insert_named_buffer
+proc insert_buffer_at {net loads cell name x y} {
+    set block [ord::get_db_block]
+    set free_name $name
+    set index 0
+    while {[$block findInst $free_name] ne "NULL" || [$block findNet $free_name] ne "NULL"} {
+        set free_name ${name}_eco$index
+        incr index
+    }
+    return [insert_named_buffer $net $loads $cell $free_name $x $y]
+}
+
 # Port budgets of the built tree
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
@@ -44,9 +58,19 @@ set ring_extracted [mean_clock_arrival ring_clk fast]
 # placement parasitics and the extracted figures at the end judge the result.
 remove_fillers
 set block [ord::get_db_block]
+
+# Place, cell and pin nets of every instance, so that moves, resizes, pin swaps and moved clock
+# pins all count as changes
+proc instance_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        expr {$net eq "NULL" ? "" : [$net getName]}
+    }]
+    return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [instance_state $inst]
 }
 global_route -start_incremental
 estimate_parasitics -placement
@@ -104,11 +128,20 @@ if {[catch {detailed_placement} message]} {
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires of every net on a new, moved or resized cell are routed again
+# Wires of every net on a new, moved, resized or reconnected cell are routed again, and of
+# every net that such a cell left
 set changed_nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    set state [instance_state $inst]
+    if {[dict exists $before $name]} {
+        set old_state [dict get $before $name]
+        if {$old_state eq $state} continue
+        foreach net_name [lindex $old_state 2] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets $net_name $net }
+        }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
