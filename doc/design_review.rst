@@ -56,7 +56,10 @@ status column says whether the covering test has landed and passed.
        it is rebuilt from bit 0's decode. The flag's paths meet setup and
        hold (41.2 ps at FF). On the routed database the run stopped at the
        6 GB memory cap in detailed routing, so routing, M1 and timing
-       after the change are not yet checked there.
+       after the change are not yet checked there. That run also
+       extracted in its own session, which spoils the routed wires for
+       the router (fixed in 4f5abef), and a routed trial now needs about
+       an hour alone on the machine.
    * - R4
      - At a slice switch the next session's first two blocks took the
        previous session's QP.

@@ -55,8 +55,9 @@ Clocks and resets
 The ``ring_clk`` root carries a delay line that brings the ring
 registers' mean clock arrival level with ``clk``'s, because both ports
 take one shift clock in scan shift. The ring registers are therefore
-clocked about as late as the main registers (about 340 ps at FF and
-600 ps at SS after the ports). A neighbouring ring node with a shallow
+clocked about as late as the main registers (about 300 ps at FF,
+extracted, and 575 ps at SS on placement estimates after the ports, run
+r10). A neighbouring ring node with a shallow
 tree must be balanced to this, or get hold delay on its link; the timing
 models carry the figure for each corner. ``rst_n`` must stay low for at
 least two ``clk`` cycles.

@@ -122,3 +122,13 @@ of macros. Commit is the one whose files the run used.
      - not run
      - no cell added or moved
      - respin_trial.rst
+   * - r10
+     - a36432b to routing, ECO of fe4557c (stopped), final of the routed database
+     - GDS and the whole sign-off (23 checks pass, runs/signoff.csv)
+     - -4.2 (sign-off)
+     - -0.004
+     - -10.0 ps at FF in func, -67.4 ps at SS in shift
+     - 0
+     - 0 (router); sign-off DRC passes
+     - 15,000 (sign-off)
+     - r10_final.rst

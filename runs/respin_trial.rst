@@ -162,11 +162,18 @@ The design figures are those that r08's ECO stage read on its routed
 database. Before the change the mode select has 359.4 ps with extracted
 parasitics against 341.7 ps with the placement estimate, so the estimate
 was pessimistic for this path. The figure after the change with
-extracted parasitics is still to be read. To finish the routed
-trial, the session must hold the extracted design, the incremental global
-route and the detailed router together, which needs more than 6.5 GB at 4 threads.
-Either the trial runs when the memory is free, or the extraction before
-the change moves to a session of its own.
+extracted parasitics is still to be read.
+
+The cap was not the only obstacle. ``extract_parasitics`` rewrites every
+routed wire in memory, and the detailed router then misreads the wires it
+should keep, so this session would have routed the whole design again on
+top of the old wires, as r09's ECO did. Since 4f5abef the base is
+extracted by ``flow/extract.tcl`` in a process of its own, and the trial
+extracts its result only after its database is written. Routed this way,
+r10's ECO kept the other wires, but the router still visits every tile
+of the die in its first three passes, at about the memory of a full route
+(36.7 GB at 10 threads, 8 min for 30% of the first pass). The routed
+trial therefore needs the machine to itself for about an hour.
 
 Not run on the routed database: detailed routing of the changed nets, the
 routing violation count, the M1 comparison, and every figure after the

@@ -74,5 +74,5 @@ workload = "test=workload"
 to_ns = "idle_start_ns"
 
 # Bump sites on the M9 straps, 40 um apart for each rail (written by scripts/bump_sites.py)
-sources.VDD = [["M9", 8.452, 34.507], ["M9", 8.452, 74.507], ["M9", 8.452, 114.507], ["M9", 48.452, 34.507], ["M9", 48.452, 74.507], ["M9", 48.452, 114.507], ["M9", 88.452, 34.507], ["M9", 88.452, 74.507], ["M9", 88.452, 114.507], ["M9", 128.452, 34.507], ["M9", 128.452, 74.507], ["M9", 128.452, 114.507], ["M9", 168.452, 34.507], ["M9", 168.452, 74.507], ["M9", 168.452, 114.507], ["M9", 208.452, 34.507], ["M9", 208.452, 74.507], ["M9", 208.452, 114.507]]
-sources.VSS = [["M9", 26.052, 14.507], ["M9", 26.052, 54.507], ["M9", 26.052, 94.507], ["M9", 26.052, 134.507], ["M9", 66.052, 14.507], ["M9", 66.052, 54.507], ["M9", 66.052, 94.507], ["M9", 66.052, 134.507], ["M9", 106.052, 14.507], ["M9", 106.052, 54.507], ["M9", 106.052, 94.507], ["M9", 106.052, 134.507], ["M9", 146.052, 14.507], ["M9", 146.052, 54.507], ["M9", 146.052, 94.507], ["M9", 146.052, 134.507], ["M9", 186.052, 14.507], ["M9", 186.052, 54.507], ["M9", 186.052, 94.507], ["M9", 186.052, 134.507], ["M9", 226.052, 14.507], ["M9", 226.052, 54.507], ["M9", 226.052, 94.507], ["M9", 226.052, 134.507]]
+sources.VDD = [["M9", 5.452, 34.588], ["M9", 5.452, 74.588], ["M9", 5.452, 114.588], ["M9", 45.452, 34.588], ["M9", 45.452, 74.588], ["M9", 45.452, 114.588], ["M9", 85.452, 34.588], ["M9", 85.452, 74.588], ["M9", 85.452, 114.588], ["M9", 125.452, 34.588], ["M9", 125.452, 74.588], ["M9", 125.452, 114.588], ["M9", 165.452, 34.588], ["M9", 165.452, 74.588], ["M9", 165.452, 114.588], ["M9", 205.452, 34.588], ["M9", 205.452, 74.588], ["M9", 205.452, 114.588]]
+sources.VSS = [["M9", 23.052, 14.588], ["M9", 23.052, 54.588], ["M9", 23.052, 94.588], ["M9", 23.052, 134.588], ["M9", 63.052, 14.588], ["M9", 63.052, 54.588], ["M9", 63.052, 94.588], ["M9", 63.052, 134.588], ["M9", 103.052, 14.588], ["M9", 103.052, 54.588], ["M9", 103.052, 94.588], ["M9", 103.052, 134.588], ["M9", 143.052, 14.588], ["M9", 143.052, 54.588], ["M9", 143.052, 94.588], ["M9", 143.052, 134.588], ["M9", 183.052, 14.588], ["M9", 183.052, 54.588], ["M9", 183.052, 94.588], ["M9", 183.052, 134.588], ["M9", 223.052, 14.588], ["M9", 223.052, 54.588], ["M9", 223.052, 94.588], ["M9", 223.052, 134.588]]
