@@ -151,7 +151,7 @@ proc reaches_port {net port depth} {
     }
     return 0
 }
-proc nearest_copy {net inverted point} {
+proc find_copy {net inverted point} {
     set best ""
     foreach copy [copies $net] {
         lassign $copy candidate polarity
@@ -159,10 +159,14 @@ proc nearest_copy {net inverted point} {
         set d [net_distance $candidate $point]
         if {$best eq "" || $d < [lindex $best 0]} { set best [list $d $candidate] }
     }
-    if {$best eq ""} {
+    return [lindex $best 1]
+}
+proc nearest_copy {net inverted point} {
+    set copy [find_copy $net $inverted $point]
+    if {$copy eq ""} {
         utl::error FLW 951 "No copy of [$net getName] with polarity $inverted"
     }
-    return [lindex $best 1]
+    return $copy
 }
 
 # Clock port behind a clock pin, through the tree's buffers and inverters
@@ -449,7 +453,14 @@ lassign $address page at_status
 set data_bit_1 [nearest_copy [[$block findBTerm "ring_in_data\[1\]"] getNet] 0 [centre $clear_gate]]
 set reset_n [nearest_copy [inverted_output $reset_stage] 1 [centre $flag_flop]]
 set sync_n [inverted_output $sync]
-set previous_copy [nearest_copy [inverted_output $previous] 1 [centre $flag_flop]]
+# The true value of overshoot_previous: an inverter of the design drives one on the clock-tree
+# database, but timing repair on the way to the routed one took it out, so a spare inverter
+# stands in where no copy is left.
+set previous_copy [find_copy [inverted_output $previous] 1 [centre $flag_flop]]
+if {$previous_copy eq ""} {
+    set previous_copy [build INVx1 [list A [inverted_output $previous]] respin_overshoot_previous [list $flag_flop]]
+    utl::report "Change 2: no copy of overshoot_previous is left, so a spare inverter makes one"
+}
 
 # The decode gates stand near bit 0's clear gate, which reads the same address and write terms.
 set page_write_n [build NAND2x1 [list A $page B $write] respin_page_write_n [list $clear_gate]]
