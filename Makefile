@@ -24,7 +24,7 @@ GLOBAL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/
 DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
-ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_supplies.tcl flow/extract.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
+ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_supplies.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
 VIEWS_INPUTS := flow/config.mk flow/views.tcl constraints/func.sdc
 

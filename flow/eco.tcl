@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] unique_names.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 
 # The clock tree stage already used the names that the balance procedures give (delay line,
 # port delays, SRAM clock buffers), so a buffer added here takes a free one.
@@ -18,6 +19,9 @@ proc insert_buffer_at {net loads cell name x y} {
     }
     return [insert_named_buffer $net $loads $cell $free_name $x $y]
 }
+
+# Nets named like their buffers are renamed as extract.tcl renamed them for the SPEF.
+rename_clashing_nets
 
 # Port budgets of the built tree
 set ::clock_tree_built 1
@@ -46,16 +50,11 @@ proc report_eco_slack {when} {
 }
 report_eco_slack Routed
 
-# Clock arrivals as extracted, to correct the placement estimates used while editing
-set_wire_rc -clock -layer M5
-set port_registers [clock_port_registers clk]
-set extracted [port_register_arrivals $port_registers clk]
-set ring_extracted [mean_clock_arrival ring_clk fast]
-
-# Edits on placement parasitics
-# Fillers come out so that new and resized cells can be legalized. A routed database has no
-# global routes for the resizer to rebuffer along (RSZ-0074), so every edit below is judged on
-# placement parasitics and the extracted figures at the end judge the result.
+# Every edit is judged on the extracted parasitics
+# No estimate replaces them (r10's ECO judged hold on placement estimates, which showed one
+# endpoint short where extraction showed 24). A net that an edit makes has no parasitics until
+# it is routed, so it counts as its pins' load only: a new hold buffer then reads a little fast,
+# which errs on the safe side, and setup is repaired with a margin for the new wires.
 remove_fillers
 set block [ord::get_db_block]
 
@@ -73,43 +72,117 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [instance_state $inst]
 }
 global_route -start_incremental
-estimate_parasitics -placement
-set estimated [port_register_arrivals $port_registers clk]
-set ring_estimated [mean_clock_arrival ring_clk fast]
 
 # Clock-pin slew, 60 ps at TT
-# The pins that sign-off found over the limit (74 ps at TT, routed r08) read about 100 ps at SS
-# on placement estimates, so the bar here is 80 ps at SS.
-repair_clock_slew 80.0
-
-# Port registers within 5% of the period of the mean arrival, with a margin for the wires
-balance_port_registers $port_registers clk $extracted $estimated 36.0
-
-# ring_clk delay line
-# In shift mode one tester clock drives clk and ring_clk, so their crossing paths are timed
-# together. The ring tree is much shallower than the clk tree, and its registers would be
-# clocked about 190 ps early at FF, so its root gets buffers until both mean arrivals agree.
-set clk_arrival [expr {[mean_clock_arrival clk fast] + [dict get $extracted mean fast] - [dict get $estimated mean fast]}]
-set ring_target [expr {$clk_arrival - $ring_extracted + $ring_estimated}]
-utl::report [format "Mean arrival at FF before the delay line, as extracted: clk %.1f ps, ring_clk %.1f ps" \
-    $clk_arrival $ring_extracted]
-set delay_buffers [delay_clock_root ring_clk $ring_target BUFx4_ASAP7_75t_L]
-utl::report [format "ring_clk delay line: %d buffers, estimated mean arrival at FF %.1f ps for %.1f ps" \
-    $delay_buffers [mean_clock_arrival ring_clk fast] $ring_target]
-
-# A buffer at every data port
-buffer_open_ports BUFx2_ASAP7_75t_R
-estimate_parasitics -placement
+# The flow loads SS and FF only. On r10's extraction the register clock pins read 0.85 to 0.94
+# of their SS slew at TT (the wires set most of it), so 62 ps at SS stands for at most 58.3 ps
+# at TT. The pins over it were far from their driver: the few registers on an upper tree net,
+# or one end of a leaf. Those pins go on a buffer of their own among them, which leaves the
+# rest of the tree and its latency as they are; the hold and setup repairs below then see the
+# later clock at those registers. The SRAM clock pins are left out: there TT read 0.7 of SS
+# (49 ps at worst on r10), and a buffer would move the SRAMs' clock against their registers.
+proc clock_pin_slew {pin} {
+    return [get_property -object_type pin $pin slew_max]
+}
+proc repair_register_clock_slew {limit cell} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set over {}
+    set worst 0.0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        set slew [clock_pin_slew $pin]
+        if {$slew <= $limit} continue
+        set worst [expr {max($worst, $slew)}]
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend over [[$iterm getNet] getName] $iterm
+    }
+    utl::report [format "Clock-pin slew at SS: %d nets with pins over %.1f ps, worst %.1f ps" \
+        [dict size $over] $limit $worst]
+    # Pins within reach of a group's centre share its buffer; farther ones start a group.
+    set dbu [$block getDbUnitsPerMicron]
+    set reach_limit [expr {20 * $dbu}]
+    dict for {name iterms} $over {
+        set groups {}
+        foreach iterm $iterms {
+            lassign [center [$iterm getBBox]] pin_x pin_y
+            set joined 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] x y members
+                if {abs($pin_x - $x) + abs($pin_y - $y) > $reach_limit} continue
+                lappend members [list $iterm $pin_x $pin_y]
+                set n [llength $members]
+                set x [expr {($x * ($n - 1) + $pin_x) / $n}]
+                set y [expr {($y * ($n - 1) + $pin_y) / $n}]
+                lset groups $i [list $x $y $members]
+                set joined 1
+                break
+            }
+            if {!$joined} { lappend groups [list $pin_x $pin_y [list [list $iterm $pin_x $pin_y]]] }
+        }
+        foreach group $groups {
+            lassign $group x y members
+            set reach 0
+            foreach member $members {
+                lassign $member iterm pin_x pin_y
+                set reach [expr {max($reach, abs($pin_x - $x) + abs($pin_y - $y))}]
+            }
+            set loads [lmap member $members { lindex $member 0 }]
+            set buffer [insert_buffer_at [$block findNet $name] $loads $cell ${name}_slew $x $y]
+            utl::report [format "Clock slew: %d pins of %s on %s at (%.1f, %.1f) um, farthest %.1f um" \
+                [llength $loads] $name [$buffer getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {$reach / double($dbu)}]]
+        }
+    }
+    return [dict size $over]
+}
+repair_register_clock_slew 62.0 BUFx8_ASAP7_75t_L
+sta::worst_slack_cmd max
+set worst_slew 0.0
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set worst_slew [expr {max($worst_slew, [clock_pin_slew $pin])}]
+}
+utl::report [format "Register clock-pin slew at SS after the edits: worst %.1f ps (new nets unrouted)" $worst_slew]
 
 # Setup at SS, then hold at FF, in the functional mode
+# Only sizing, pin swaps and threshold swaps mend setup, so no net is split or rebuffered.
+report_eco_slack "After the clock edits"
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -verbose
 
 # Hold in shift mode
-repair_shift_hold -hold_margin 5 -verbose
+# As the shift constraints do, the crossings between the clocks are timed, and the scan inputs
+# are budgeted from the mean clk arrival with no minimum delay; the functional constraints give
+# the scan inputs no input delay and no hold check. scan_en is held at 1 so that every scan
+# flip-flop takes its scan input. test_mode stays free: OpenSTA passes no clock through an ICG
+# whose SE is held at 1, and the registers behind the unit gates would go untimed (the tree
+# stage's repair_shift_hold holds it). The mean clk arrival is read with the gates passing, as
+# sign-off reads it. Its input delay (with a reference pin, so it can't be unset) stays
+# afterwards, where the functional bound on the scan inputs' setup is a set_max_delay and
+# their hold check is taken off again.
+proc repair_scan_hold {args} {
+    set scan_in [get_ports {scan_in[*]}]
+    set crossings {{clk ring_clk} {ring_clk clk}}
+    unset_path_exceptions -hold -from $scan_in
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_in
+    foreach pair $crossings {
+        unset_path_exceptions -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
+    }
+    set_case_analysis 1 [get_ports scan_en]
+    utl::report [format "Shift mode before repair: hold %.1f ps" [slack min]]
+    repair_timing -hold {*}$args
+    utl::report [format "Shift mode after repair: hold %.1f ps" [slack min]]
+    unset_case_analysis [get_ports scan_en]
+    foreach pair $crossings {
+        set_false_path -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
+    }
+    set_false_path -hold -from $scan_in
+}
+repair_scan_hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
-report_eco_slack "Repaired, placement parasitics"
+report_eco_slack "Repaired, extracted parasitics and unrouted new nets"
 
 # A repair that can't be legalized stops the stage
 # Cells that the ECO left alone are locked meanwhile, so that only new and resized cells move
@@ -154,6 +227,12 @@ dict for {name net} $changed_nets {
 utl::report "ECO: [dict size $changed_nets] nets to route again"
 global_route -end_incremental
 
+# ECO_DRY_RUN=1 stops here, to judge the edits and the legalization before the long route.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+    utl::report "Dry run: stopped before detailed routing, no database written"
+    exit
+}
+
 # Detailed routing of the changed nets, then fill and supplies again
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
@@ -164,6 +243,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Figures after the ECO
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef

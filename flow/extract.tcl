@@ -1,7 +1,13 @@
 # Extraction of a routed database into a SPEF, in a process of its own (ECO and respin trial)
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] extraction.tcl]
+source [file join [file dirname [info script]] unique_names.tcl]
 read_db $::env(EXTRACT_DATABASE)
+set_cut_resistance
+# A net named like an instance loses its parasitics when the SPEF is read back (STA-1652:
+# its nodes read as that instance's pins), so such nets are renamed first, as the ECO does.
+rename_clashing_nets
 
 # A database without signal wires (the clock tree stage) has nothing to extract.
 set routed 0

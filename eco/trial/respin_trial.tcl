@@ -43,6 +43,9 @@ proc load_parasitics {when} {
     }
     set spef $::env(RESULTS_DIR)/respin_trial_${stage}_$when.spef
     if {$when ne "before"} {
+        # With the via resistance that extract.tcl gave the "before" extraction
+        source [file dirname $::env(LAYER_PARASITICS_FILE)]/extraction.tcl
+        set_cut_resistance
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $spef
     } elseif {![file exists $spef]} {
@@ -565,6 +568,10 @@ if {$routed} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
+    # The fillers come out for the detailed router and go back after it, on the same free
+    # sites, since no cell moves: with them in place, the trial on r10's final database read
+    # 1,540 violations after the first pass, mostly M1 and M2 spacing, and was stopped.
+    remove_fillers
     set drc_file $::env(REPORTS_DIR)/respin_trial_${stage}_drc.rpt
     detailed_route -output_drc $drc_file -verbose 1
     set violations 0
@@ -574,6 +581,8 @@ if {$routed} {
         close $stream
     }
     utl::report "Routing violations after the change: $violations"
+    filler_placement $::env(FILL_CELLS)
+    connect_supplies
 
     set vias_after 0
     foreach net $touched {
