@@ -72,13 +72,22 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 # Timing ECO on the routed database, written where ORFS's fill step would put its database.
 # ECO_SCRIPT=flow/eco_supplies.tcl only connects the fillers' supplies (run r09).
 ECO_SCRIPT ?= flow/eco.tcl
-# The routed database is extracted in a process of its own first (extract.tcl).
+# The routed database is extracted in a process of its own first (extract.tcl). Where the
+# detailed router stops for a pin without an access point (DRT-1231), the stage runs again, at
+# most three times in all, with the failed attempts' logs, whose pins' nets it routes anew.
+ECO_LOGS = $(WORK)/logs/asap7/rustaq_rc/base
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	rm -f $@
 	$(if $(filter flow/eco.tcl,$(ECO_SCRIPT)),$(EXTRACT) RUN_LOG_NAME_STEM=5_4_extract \
 		EXTRACT_DATABASE=$(abspath $(RESULTS)/5_route.odb) EXTRACT_SPEF=$(abspath $(RESULTS)/5_4_eco_before.spef))
-	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(ECO_LOGS)/5_4_eco_attempt*.log
+	for attempt in 1 2 3; do \
+		logs=$$(ls $(abspath $(ECO_LOGS))/5_4_eco_attempt*.log 2>/dev/null | tr '\n' ' '); \
+		if $(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco ECO_ACCESS_LOGS="$$logs"; then break; fi; \
+		grep -q 'DRT-1231' $(ECO_LOGS)/5_4_eco.log || exit 1; \
+		cp $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_4_eco_attempt$$attempt.log; \
+	done
 	test -f $@
 
 # Final database, extraction and report, then the GDS

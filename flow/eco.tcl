@@ -220,6 +220,31 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] $net }
     }
 }
+# Pins that the detailed router found without an access point in an earlier attempt of this
+# stage (DRT-1231, which stops it), on nets that the edits left alone. It ripped those nets up
+# in a later pass around its violations and could not reach the pin again. Their wires go too,
+# so that they are routed from new guides in the first pass (the Makefile runs the stage again
+# with the failed attempts' logs in ECO_ACCESS_LOGS).
+if {[info exists ::env(ECO_ACCESS_LOGS)]} {
+    foreach log $::env(ECO_ACCESS_LOGS) {
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set slash [string last / $pin_name]
+            set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+            if {$inst eq "NULL"} {
+                utl::error FLW 932 "$log names $pin_name, whose instance is not in the database"
+            }
+            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            utl::report "Routed again for its pin access ($pin_name): [$net getName]"
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

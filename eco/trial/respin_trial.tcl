@@ -568,9 +568,10 @@ if {$routed} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    # The fillers come out for the detailed router and go back after it, on the same free
-    # sites, since no cell moves: with them in place, the trial on r10's final database read
-    # 1,540 violations after the first pass, mostly M1 and M2 spacing, and was stopped.
+    # As in the ECO, the fillers come out for the detailed router and go back after it, on the
+    # same free sites, since no cell moves. (With them in place, the trial on r10's final
+    # database read 1,540 violations after the router's first pass and was stopped for time;
+    # the ECO without fillers read 2,923, so the fillers are not shown to be their cause.)
     remove_fillers
     set drc_file $::env(REPORTS_DIR)/respin_trial_${stage}_drc.rpt
     detailed_route -output_drc $drc_file -verbose 1
