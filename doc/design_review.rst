@@ -58,8 +58,14 @@ status column says whether the covering test has landed and passed.
        6 GB memory cap in detailed routing, so routing, M1 and timing
        after the change are not yet checked there. That run also
        extracted in its own session, which spoils the routed wires for
-       the router (fixed in 4f5abef), and a routed trial now needs about
-       an hour alone on the machine.
+       the router (fixed in 4f5abef). On r10's final (routed) database
+       the flag is again a spare ``SDFHx1`` on an ungated ``ring_clk``
+       leaf, at position 251 of 1,063 in chain 13, with nine spare gates
+       (a spare inverter as well, since no true copy of
+       ``overshoot_previous`` is left there) and three tie nets cut; its
+       detailed route was stopped for time in the second pass, so
+       routing, M1 and timing after the change are still not checked on a
+       routed database.
    * - R4
      - At a slice switch the next session's first two blocks took the
        previous session's QP.
@@ -121,7 +127,11 @@ status column says whether the covering test has landed and passed.
        inverter), mode select 341.7 ps before and 269.3 ps after at SS
        with placement parasitics (359.4 ps before with extracted
        parasitics on the routed database, where the run stopped at the
-       6 GB memory cap before the figures after the change).
+       6 GB memory cap before the figures after the change). On r10's
+       final database the same four gates come from group ``spare_58``
+       with one tie net cut, and the mode select has 378.1 ps before the
+       change; its detailed route was stopped for time, so the figure
+       after the change is still to be read there.
    * - R12
      - The latency table left out the wrapper registers; with the FIFO
        in the path the decision came at cycle 32.

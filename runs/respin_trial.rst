@@ -169,15 +169,56 @@ routed wire in memory, and the detailed router then misreads the wires it
 should keep, so this session would have routed the whole design again on
 top of the old wires, as r09's ECO did. Since 4f5abef the base is
 extracted by ``flow/extract.tcl`` in a process of its own, and the trial
-extracts its result only after its database is written. Routed this way,
-r10's ECO kept the other wires, but the router still visits every tile
-of the die in its first three passes, at about the memory of a full route
-(36.7 GB at 10 threads, 8 min for 30% of the first pass). The routed
-trial therefore needs the machine to itself for about an hour.
+extracts its result only after its database is written.
 
-Not run on the routed database: detailed routing of the changed nets, the
-routing violation count, the M1 comparison, and every figure after the
-change.
+r10's final database
+--------------------
+
+``make respin-trial TRIAL_DATABASE=.../6_final.odb NUM_CORES=8`` on r10's
+final layout. The first start (at cd01f4c) stopped at FLW-0951: timing
+repair on the way from the clock-tree database had removed the inverter
+that gave the true value of ``overshoot_previous``, so change 2 had no
+copy of it to read. Since bcc8621 a spare ``INVx1`` makes one where none
+is left, and the run at bcc8621 went on:
+
+.. code-block:: text
+
+   Base: setup WNS -4.2 ps at slow (TNS -4.2 ps) at u_levels.triple_distortion[130]$_DFF_P_/D,
+         hold WNS -9.7 ps at fast at u_gates.transform_enable$_DFF_P_/D
+   Mode select before the change: worst setup slack 378.1 ps at slow, worst hold slack 34.6 ps at fast
+   Change 2: no copy of overshoot_previous is left, so a spare inverter makes one
+   Change 1: 4 spare cells from groups spare_58 4; tie cells whose nets are cut: 1 (spare_58_tie);
+             inputs taken off tie nets 9, left on them as constants 0
+   Change 2: 10 spare cells from groups spare_86 5 spare_79 3 spare_71 2; tie cells whose nets are
+             cut: 3 (spare_86_tie spare_79_tie spare_71_tie); inputs taken off tie nets 20,
+             left on them as constants 0
+   Flag flip-flop spare_86_flop_0: CLK on clknet_leaf_72_ring_clk_regs from clkbuf_leaf_72_ring_clk_regs
+             (BUFx8_ASAP7_75t_L), a ring_clk leaf with 10 clock pins, 8 of them on functional registers
+   Flag flip-flop in the chain from scan_in[13] to scan_out[13], position 251 of 1063
+   Scan chains: 16, 1062 to 1063 flip-flops
+   Cells: 227387 before, 227387 after
+
+So on the routed base change 1 takes the same four gates (from group
+``spare_58``) and change 2 takes the flip-flop and nine gates, one more
+than on the clock-tree database: the inverter for ``overshoot_previous``.
+Change 2's longest new connection is 54.8 um, to ``spare_71_1_and2x2_13``.
+The flag flip-flop is again on an existing ungated ``ring_clk`` leaf and
+on an existing chain. The base figures come from the extraction of that
+time, whose vias had almost no resistance (fixed in 87244f6).
+
+The detailed router's first pass took 30 min 29 s on 8 threads (peak
+40.7 GB) and ended with 1,540 violations, mostly M1 and M2 spacing
+(454 and 864), far more than 14 touched nets explain. The run was stopped
+at 30% of the second pass (1,500 violations) so that the ECO of run r11
+could have the machine. r11's ECO, without fillers, read 2,923 after its
+first pass, so the violations come with any incremental route on this
+database; the cause is not known. The trial now takes the fillers out
+around its route as the ECO does, and its after-extraction has the via
+resistance of the before-extraction.
+
+Not run on a routed database: a finished detailed route of the changed
+nets, the routing violation count, the M1 comparison, and every figure
+after the change.
 
 Not checked
 -----------

@@ -93,7 +93,7 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make synth`, `make floorplan`, `make place` | flow stages through placement, each saved under `build/rustaq_rc/results` and rerun only when the content of its inputs changes |
 | `make cts` | the clock trees, then on placement estimates the SRAM clock buffers, port-register balance, `ring_clk` delay line, port buffers and setup and hold repair in both modes (`flow/clock_repair.tcl`) |
 | `make route` | global and detailed routing with fill cells |
-| `make eco` | the timing and clock ECO on the routed database: extraction in a process of its own (`flow/extract.tcl`), then `flow/eco.tcl` (port-register balance, `ring_clk` delay line, clock slew and port buffers again on extracted arrivals, setup and hold repair in both modes, incremental global and detailed routing of the changed nets, fillers); `ECO_SCRIPT=flow/eco_supplies.tcl` only connects the supplies |
+| `make eco` | the timing and clock ECO on the routed database: extraction in a process of its own (`flow/extract.tcl`, with the platform's via resistance), then `flow/eco.tcl`, which judges every edit on that extraction: register clock pins over the slew bar onto buffers of their own, setup by sizing, hold in `func` and in `shift` (scan inputs and clock crossings included), then legalization with unchanged cells locked, incremental global and detailed routing of the changed nets, fillers; `ECO_DRY_RUN=1` stops before detailed routing, `ECO_SCRIPT=flow/eco_supplies.tcl` only connects the supplies |
 | `make final`, `make views` | final report and GDS, then the hand-off views in `build/rustaq_rc/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/rustaq_rc.toml` and the project's own checks (`make own-checks`: floorplan, scan, spare and SLVT targets on the final layout, scan shift, four-state reset run, idle power); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make respin-trial` | both late changes from spare cells on a copy of a base database (`TRIAL_DATABASE`, the routed one by default), as a scratch trial |
