@@ -132,3 +132,26 @@ of macros. Commit is the one whose files the run used.
      - 0 (router); sign-off DRC passes
      - 15,000 (sign-off)
      - r10_final.rst
+   * - respin trial
+     - r10's final database, trial script of bcc8621
+     - both late changes made (4 and 10 spare cells); detailed route
+       stopped for time in its second pass (1,540 violations after the
+       first)
+     - -4.2 before; mode select 378.1 before, after not read
+     - -0.004 before
+     - -9.7 ps at FF before
+     - none
+     - not finished
+     - no cell added or moved
+     - respin_trial.rst
+   * - r11
+     - r10's routed database, ECO of 87244f6 and 11b7b3f
+     - ECO edits made and legalized; detailed route stopped twice by
+       DRT-1231 in its third pass, third attempt unfinished
+     - +5.3 predicted (new nets unrouted)
+     - 0 predicted
+     - +5.1 ps predicted in func and in shift
+     - none
+     - 1,799 and 1,800 after the second pass
+     - r10's, with 95 cells added (8 clock, 87 hold buffers)
+     - r11_eco.rst
