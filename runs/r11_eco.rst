@@ -71,9 +71,8 @@ The same in every attempt (4 threads in the dry run, 12 in the stage):
    max displacement           15.6 u
    ECO: 493 nets to route again
 
-The edits add 95 cells (8 clock buffers and 87 hold buffers) and resize
-four (four resizes in all); legalization placed the 98 cells that were not
-locked. The
+The edits add 95 cells (8 clock buffers and 87 hold buffers) and make
+four resizes; legalization placed the 98 cells that were not locked. The
 extraction reads setup and hold as sign-off did on r10 (-4.2 ps at
 SS against -4.25 ps; -9.7 ps at FF against -10.0 ps), and the shift
 repair starts from -66.9 ps where sign-off read -67.4 ps at SS. The 20
