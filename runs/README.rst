@@ -146,12 +146,12 @@ of macros. Commit is the one whose files the run used.
      - respin_trial.rst
    * - r11
      - r10's routed database, ECO of 87244f6 and 11b7b3f
-     - ECO edits made and legalized; detailed route stopped twice by
-       DRT-1231 in its third pass, third attempt unfinished
-     - +5.3 predicted (new nets unrouted)
-     - 0 predicted
-     - +5.1 ps predicted in func and in shift
+     - ECO routed on the third attempt (DRT-1231 stopped the first two);
+       no final report, GDS or sign-off
+     - +5.7 (the ECO's extraction)
+     - 0
+     - -15.6 ps at FF in func (flow corners), behind the new clock buffers
      - none
-     - 1,799 and 1,800 after the second pass
+     - 0 (router)
      - r10's, with 95 cells added (8 clock, 87 hold buffers)
      - r11_eco.rst

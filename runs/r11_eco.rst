@@ -102,10 +102,51 @@ Detailed routing
      - 2,965 and 1,800 (23 min 44 s and 21 min 49 s, peak 43.6 GB)
      - DRT-1231 at 90% of the third pass, on the SE pin of
        ``u_output.wb_entries[465]``
-   * - 3
-     - 496
-     - ATTEMPT3
-     - ATTEMPT3STOP
+   * - 3 (11b7b3f)
+     - 496 (the third SE net added)
+     - 2,986, 1,800, 1,728, 28 and 0 violations after five passes, 1 h 23
+       min 54 s in all, peak 43.7 GB
+     - finished
+
+The third attempt finished: the routed database was written as
+``6_1_fill.odb`` with fillers and supplies, and the stage's extraction
+after it (the flow's corners and functional constraints, with the scan
+inputs' shift budget left in place) read:
+
+.. code-block:: text
+
+   After the ECO: setup 5.7 ps (TNS 0.0 ps), hold -15.6 ps
+
+Setup holds what the edits predicted (+5.7 ps against +5.3 ps), but hold
+fell from the predicted +5.1 ps to -15.6 ps at FF on nine endpoints, all
+behind the new clock-slew buffers or next to them (endpoint and slack in
+ps from ``report_checks -path_delay min -format end``, then two lines of
+the worst path):
+
+.. code-block:: text
+
+   u_hasher.port_valid$_SDFF_PN0_/D           -15.61
+   u_hasher.prev_activity[4]$_DFFE_PP_/SI     -13.08
+   spare_2_flop_1/SI                          -12.99
+   u_output.wb_read[1]$_SDFFE_PN0P_/D          -8.86
+   u_hasher.u_hash_side0.u_macro/addr_in[0]    -6.71
+   u_hasher.u_hash_side0.u_macro/addr_in[5]    -5.59
+   u_output.wb_read[0]$_SDFFE_PN0P_/D          -4.95
+   spare_3_flop_1/SI                           -2.99
+   u_hasher.u_hash_side0.u_macro/wd_in[55]     -2.44
+
+   43.37  375.45 ^ clknet_3_0_0_clk_regs_slew/Y (BUFx8_ASAP7_75t_L)
+    0.39  375.85 ^ u_hasher.port_valid$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_R)
+
+The worst path, ``prev_valid`` to ``u_hasher.port_valid``, is captured
+through ``clknet_3_0_0_clk_regs_slew``, which takes 43.4 ps at FF once
+its wires are routed. The hold repair saw that buffer with an unrouted
+output and counted it much faster, so the later capture clock at these
+registers was not repaired. The clock edits therefore want their own
+round: route and extract them first, then repair hold and setup on that
+extraction. Not made here for time. Neither the final report, nor the
+GDS, nor any sign-off check has run on this database, so it is no
+candidate yet, and its figures are the flow's.
 
 Each stop is on an SE pin of a scan flip-flop whose net the edits left
 alone; the router rips such nets up around its violations in the third
@@ -117,11 +158,10 @@ not known.
 What it leaves
 --------------
 
-No r11 layout exists, so sign-off still judges r10's final layout, and
-its setup, hold, shift hold and clock-pin slew misses stay in
-``signoff/pending`` with r10's figures. Not done in r11: a finished
-detailed route, the extraction after it, the GDS and any sign-off check.
-The stage's own figures above are predictions on the extraction of the
-unchanged nets. The DRT-1231 retry routes only the nets that a failed
-attempt named, so each attempt can stop on a pin that the last one did
-not name; three attempts in a row may not be enough.
+r11's routed database exists in the build folder of this record's run
+only, and sign-off still judges r10's final layout, whose setup, hold,
+shift hold and clock-pin slew misses stay in ``signoff/pending`` with
+r10's figures. Not done in r11: the final report, GDS, views and any
+sign-off check, and a second ECO round on the clock edits. The DRT-1231
+retry routes only the nets that a failed attempt named, so each attempt
+can stop on a pin that the last one did not name: r11 took three.
