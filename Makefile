@@ -26,7 +26,7 @@ CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl
 ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
 ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_supplies.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
-VIEWS_INPUTS := flow/config.mk flow/views.tcl constraints/func.sdc
+VIEWS_INPUTS := flow/config.mk flow/views.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl constraints/func.sdc
 
 define stage_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -70,25 +70,43 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, written where ORFS's fill step would put its database.
-# ECO_SCRIPT=flow/eco_supplies.tcl only connects the fillers' supplies (run r09).
+# It runs in two rounds (flow/eco.tcl): the first on 5_route.odb into 5_4_eco.odb, the second
+# on that routed result into 6_1_fill.odb, so that the second judges the first's new clock and
+# hold buffers on their routed wires. ECO_SCRIPT=flow/eco_supplies.tcl only connects the
+# fillers' supplies of 5_route.odb (run r09).
 ECO_SCRIPT ?= flow/eco.tcl
-# The routed database is extracted in a process of its own first (extract.tcl). Where the
-# detailed router stops for a pin without an access point (DRT-1231), the stage runs again, at
+# Each round extracts its input in a process of its own first (extract.tcl). Where the
+# detailed router stops for a pin without an access point (DRT-1231), the round runs again, at
 # most three times in all, with the failed attempts' logs, whose pins' nets it routes anew.
 ECO_LOGS = $(WORK)/logs/asap7/rustaq_rc/base
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
+# eco_round input output stem
+define eco_round
+	rm -f $(RESULTS)/$(2)
+	$(EXTRACT) RUN_LOG_NAME_STEM=$(3)_extract \
+		EXTRACT_DATABASE=$(abspath $(RESULTS)/$(1)) EXTRACT_SPEF=$(abspath $(RESULTS)/$(3)_before.spef)
+	rm -f $(ECO_LOGS)/$(3)_attempt*.log
+	for attempt in 1 2 3; do \
+		logs=$$(ls $(abspath $(ECO_LOGS))/$(3)_attempt*.log 2>/dev/null | tr '\n' ' '); \
+		if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) \
+			ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) ECO_ACCESS_LOGS="$$logs"; then break; fi; \
+		grep -q 'DRT-1231' $(ECO_LOGS)/$(3).log || exit 1; \
+		cp $(ECO_LOGS)/$(3).log $(ECO_LOGS)/$(3)_attempt$$attempt.log; \
+	done
+	test -f $(RESULTS)/$(2)
+endef
+ifeq ($(ECO_SCRIPT),flow/eco.tcl)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
+	$(call eco_round,5_route.odb,5_4_eco.odb,5_4_eco)
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb
+	$(call eco_round,5_4_eco.odb,6_1_fill.odb,5_5_eco)
+else
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	rm -f $@
-	$(if $(filter flow/eco.tcl,$(ECO_SCRIPT)),$(EXTRACT) RUN_LOG_NAME_STEM=5_4_extract \
-		EXTRACT_DATABASE=$(abspath $(RESULTS)/5_route.odb) EXTRACT_SPEF=$(abspath $(RESULTS)/5_4_eco_before.spef))
-	rm -f $(ECO_LOGS)/5_4_eco_attempt*.log
-	for attempt in 1 2 3; do \
-		logs=$$(ls $(abspath $(ECO_LOGS))/5_4_eco_attempt*.log 2>/dev/null | tr '\n' ' '); \
-		if $(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco ECO_ACCESS_LOGS="$$logs"; then break; fi; \
-		grep -q 'DRT-1231' $(ECO_LOGS)/5_4_eco.log || exit 1; \
-		cp $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_4_eco_attempt$$attempt.log; \
-	done
+	$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $@
+endif
 
 # Final database, extraction and report, then the GDS
 $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
@@ -99,9 +117,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
 VIEWS := $(WORK)/views
 $(VIEWS)/rustaq_rc.lef: $(RESULTS)/6_final.gds $(STAMPS)/views.sum
 	rm -rf $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=slow VIEW_DIR=$(abspath $(VIEWS))
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=fast VIEW_DIR=$(abspath $(VIEWS))
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	mkdir -p $(VIEWS)
+	$(EXTRACT) RUN_LOG_NAME_STEM=7_views_extract EXTRACT_DATABASE=$(abspath $(RESULTS)/6_final.odb) \
+		EXTRACT_SPEF=$(abspath $(VIEWS))/rustaq_rc.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=slow \
+		VIEW_DIR=$(abspath $(VIEWS)) VIEW_SPEF=$(abspath $(VIEWS))/rustaq_rc.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=fast \
+		VIEW_DIR=$(abspath $(VIEWS)) VIEW_SPEF=$(abspath $(VIEWS))/rustaq_rc.spef
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	openroad -python -exit scripts/spare_map.py $(RESULTS)/6_final.odb $(VIEWS)/spare_map.csv
 	test -f $(VIEWS)/rustaq_rc_slow.lib -a -f $(VIEWS)/rustaq_rc_fast.lib -a -f $@

@@ -24,15 +24,18 @@ Hand-off views
      - timing models at SS and FF, each written in a session of its own
    * - ``6_final.v``
      - netlist without fill and tap cells
-   * - ``6_final.spef``
-     - parasitics extracted from the routed layout
+   * - ``rustaq_rc.spef``
+     - parasitics extracted from the routed layout with the cut resistances
+       of the extraction rules (the final report's own SPEF reads the vias
+       at almost no resistance)
    * - ``func.sdc``, ``shift.sdc``
      - constraints of the functional and scan shift modes
    * - ``spare_map.csv``
      - every spare cell with its group, place, clock and whether it is used
 
 The timing models include the clock tree's insertion delay and no source
-latency.
+latency. They are written from the functional constraints without their
+driving cells, so that no arc counts a driver that the chip provides.
 
 Clocks and resets
 -----------------

@@ -1,7 +1,14 @@
-# Timing and clock ECO on the routed database (make eco), written as ORFS's 6_1_fill.odb
+# Timing and clock ECO on a routed database (make eco), one round
+# The Makefile runs two rounds: the first on 5_route.odb, the second on the first's routed
+# result, where the wires of the first round's new cells are routed and extracted. ECO_INPUT
+# and ECO_OUTPUT name the databases in the results folder, ECO_STEM the round's files
+# (STEM_before.spef from extract.tcl, STEM_after.spef and STEM_drc.rpt from this script).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+foreach name {ECO_INPUT ECO_OUTPUT ECO_STEM} {
+    if {![info exists ::env($name)]} { utl::error FLW 933 "$name is not set" }
+}
+load_design $::env(ECO_INPUT) 5_route.sdc
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] unique_names.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
@@ -39,7 +46,7 @@ proc read_extracted {spef} {
         read_spef -corner $corner $spef
     }
 }
-read_extracted $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_extracted $::env(RESULTS_DIR)/$::env(ECO_STEM)_before.spef
 
 proc slack {min_max} {
     return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
@@ -259,18 +266,18 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 }
 
 # Detailed routing of the changed nets, then fill and supplies again
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 connect_supplies
 rename_clashing_nets
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
 
 # Figures after the ECO
 set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_extracted $::env(RESULTS_DIR)/5_4_eco_after.spef
+write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_after.spef
+read_extracted $::env(RESULTS_DIR)/$::env(ECO_STEM)_after.spef
 report_eco_slack "After the ECO"
