@@ -70,17 +70,19 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, written where ORFS's fill step would put its database.
-# It runs in two rounds (flow/eco.tcl): the first on 5_route.odb into 5_4_eco.odb, the second
-# on that routed result into 6_1_fill.odb, so that the second judges the first's new clock and
-# hold buffers on their routed wires. ECO_SCRIPT=flow/eco_supplies.tcl only connects the
-# fillers' supplies of 5_route.odb (run r09).
+# It runs in three rounds (flow/eco.tcl), each on the routed result of the one before:
+# 5_route.odb into 5_4_eco.odb, then 5_5_eco.odb, then 6_1_fill.odb. Each round judges the
+# earlier rounds' clock and hold buffers on their routed wires. The first two also put
+# register clock pins over the slew bar onto buffers of their own, the last makes no clock
+# edit, so that the hold repair sees every clock wire routed. ECO_SCRIPT=flow/eco_supplies.tcl
+# only connects the fillers' supplies of 5_route.odb (run r09).
 ECO_SCRIPT ?= flow/eco.tcl
 # Each round extracts its input in a process of its own first (extract.tcl). Where the
 # detailed router stops for a pin without an access point (DRT-1231), the round runs again, at
 # most three times in all, with the failed attempts' logs, whose pins' nets it routes anew.
 ECO_LOGS = $(WORK)/logs/asap7/rustaq_rc/base
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
-# eco_round input output stem
+# eco_round input output stem clock_edits
 define eco_round
 	rm -f $(RESULTS)/$(2)
 	$(EXTRACT) RUN_LOG_NAME_STEM=$(3)_extract \
@@ -89,7 +91,7 @@ define eco_round
 	for attempt in 1 2 3; do \
 		logs=$$(ls $(abspath $(ECO_LOGS))/$(3)_attempt*.log 2>/dev/null | tr '\n' ' '); \
 		if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) \
-			ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) ECO_ACCESS_LOGS="$$logs"; then break; fi; \
+			ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) ECO_CLOCK_EDITS=$(4) ECO_ACCESS_LOGS="$$logs"; then break; fi; \
 		grep -q 'DRT-1231' $(ECO_LOGS)/$(3).log || exit 1; \
 		cp $(ECO_LOGS)/$(3).log $(ECO_LOGS)/$(3)_attempt$$attempt.log; \
 	done
@@ -97,10 +99,13 @@ define eco_round
 endef
 ifeq ($(ECO_SCRIPT),flow/eco.tcl)
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
-	$(call eco_round,5_route.odb,5_4_eco.odb,5_4_eco)
+	$(call eco_round,5_route.odb,5_4_eco.odb,5_4_eco,1)
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_4_eco.odb
-	$(call eco_round,5_4_eco.odb,6_1_fill.odb,5_5_eco)
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb
+	$(call eco_round,5_4_eco.odb,5_5_eco.odb,5_5_eco,1)
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_5_eco.odb
+	$(call eco_round,5_5_eco.odb,6_1_fill.odb,5_6_eco,0)
 else
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	rm -f $@

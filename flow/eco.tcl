@@ -1,6 +1,6 @@
 # Timing and clock ECO on a routed database (make eco), one round
-# The Makefile runs two rounds: the first on 5_route.odb, the second on the first's routed
-# result, where the wires of the first round's new cells are routed and extracted. ECO_INPUT
+# The Makefile runs three rounds, each on the routed result of the one before, so that every
+# round sees the earlier rounds' new cells on their routed wires. ECO_INPUT
 # and ECO_OUTPUT name the databases in the results folder, ECO_STEM the round's files
 # (STEM_before.spef from extract.tcl, STEM_after.spef and STEM_drc.rpt from this script).
 
@@ -96,8 +96,10 @@ proc repair_register_clock_slew {limit cell} {
     sta::worst_slack_cmd max
     set over {}
     set worst 0.0
+    set port_names [lmap inst [port_registers] { $inst getName }]
     foreach pin [sta::all_registers -clock_pins] {
         if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+        if {[[[sta::sta_to_db_pin $pin] getInst] getName] in $port_names} continue
         set slew [clock_pin_slew $pin]
         if {$slew <= $limit} continue
         set worst [expr {max($worst, $slew)}]
@@ -143,7 +145,54 @@ proc repair_register_clock_slew {limit cell} {
     }
     return [dict size $over]
 }
-repair_register_clock_slew 62.0 BUFx8_ASAP7_75t_L
+# Port registers must see the clock within 47.6 ps of the mean arrival, and a slew buffer in
+# front of one put it 74 ps late at SS (run r12). So the slew repair below leaves port
+# registers out, and one that an earlier round put behind a slew buffer goes back to the
+# buffer's input net where it sits more than 45 ps from the mean at SS. (Moving such registers
+# to a nearby leaf instead was tried in this round on r12's database: the ungated leaves near
+# them were 64 to 102 ps off the mean.) A slew buffer left without loads goes.
+proc port_registers_off_slew_buffers {limit} {
+    set mean [mean_clock_arrival clk slow]
+    set moved 0
+    foreach inst [clock_port_registers clk] {
+        set iterm [$inst findITerm CLK]
+        set net [$iterm getNet]
+        if {[$net getFirstOutput] eq "NULL"} continue
+        set buffer [[$net getFirstOutput] getInst]
+        if {![string match *_slew* [$buffer getName]]} continue
+        set deviation [expr {[clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] clk slow] - $mean}]
+        if {abs($deviation) <= $limit} continue
+        set input [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $input
+        incr moved
+        utl::report [format "Port register %s/CLK (%+.1f ps from the mean at SS) moved from %s back to %s" \
+            [$inst getName] $deviation [$net getName] [$input getName]]
+        set loads [lmap load [$net getITerms] { if {[$load isOutputSignal]} continue; set load }]
+        if {[llength $loads] == 0} {
+            utl::report "Slew buffer [$buffer getName] removed, no loads left"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+    if {$moved > 0} {
+        sta::worst_slack_cmd max
+        foreach inst [clock_port_registers clk] {
+            set deviation [expr {[clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] clk slow] - $mean}]
+            if {abs($deviation) > $limit} {
+                utl::warn FLW 934 [format "Port register %s still %+.1f ps from the mean at SS (new wires unrouted)" [$inst getName] $deviation]
+            }
+        }
+    }
+    return $moved
+}
+port_registers_off_slew_buffers 45.0
+
+# ECO_CLOCK_EDITS=0 leaves the tree alone (the last round), since a new clock buffer counts
+# as unrouted in the hold repair below, and its routed delay comes on top of the capture clock.
+if {![info exists ::env(ECO_CLOCK_EDITS)] || $::env(ECO_CLOCK_EDITS)} {
+    repair_register_clock_slew 62.0 BUFx8_ASAP7_75t_L
+}
 sta::worst_slack_cmd max
 set worst_slew 0.0
 foreach pin [sta::all_registers -clock_pins] {
@@ -211,6 +260,13 @@ check_placement -verbose
 # Wires of every net on a new, moved, resized or reconnected cell are routed again, and of
 # every net that such a cell left
 set changed_nets {}
+dict for {name state} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    foreach net_name [lindex $state 2] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets $net_name $net }
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [instance_state $inst]
