@@ -557,6 +557,28 @@ utl::report "Flag flip-flop in the chain from $port to $end, position [expr {$po
 utl::report "Scan chains: [dict size $chains], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flip-flops"
 utl::report "Cells: $cells_before before, [llength [$block getInsts]] after"
 
+# Figures after the change, labelled with how the parasitics were had
+proc change_figures {label} {
+    global palette_n mode_starts decision_ends mode_before mode_hold_before flag_flop flag_read
+    design_slack "Trial$label"
+    set through [sta::find_net [$palette_n getName]]
+    set mode_after [worst_slack -from $mode_starts -to $decision_ends -path_delay max -scenes slow]
+    set new_gates [worst_slack -through $through -to $decision_ends -path_delay max -scenes slow]
+    report_paths "Mode select through the new gates, slow$label" -through $through -to $decision_ends -path_delay max -scenes slow
+    report_paths "Mode select through the new gates, fast hold$label" -through $through -to $decision_ends -path_delay min -scenes fast
+    set mode_hold_after [worst_slack -from $mode_starts -to $decision_ends -path_delay min -scenes fast]
+    utl::report "Mode select after the change$label: worst setup slack $mode_after ps at slow, $new_gates ps through the new gates (base $mode_before ps)"
+    utl::report "Mode select after the change$label: worst hold slack $mode_hold_after ps at fast, [worst_slack -through $through -to $decision_ends -path_delay min -scenes fast] ps through the new gates (base $mode_hold_before ps)"
+
+    set flag_d_pin [sta_pin $flag_flop D]
+    report_paths "Flag input, slow$label" -to $flag_d_pin -path_delay max -scenes slow
+    report_paths "Flag input, fast hold$label" -to $flag_d_pin -path_delay min -scenes fast
+    report_paths "Flag read, slow$label" -through [sta::find_net [$flag_read getName]] -path_delay max -scenes slow
+    report_paths "Flag read, fast hold$label" -through [sta::find_net [$flag_read getName]] -path_delay min -scenes fast
+    utl::report "Flag flip-flop D$label: setup [worst_slack -to $flag_d_pin -path_delay max -scenes slow] ps at slow, hold [worst_slack -to $flag_d_pin -path_delay min -scenes fast] ps at fast"
+    utl::report "Flag read$label: setup [worst_slack -through [sta::find_net [$flag_read getName]] -path_delay max -scenes slow] ps at slow, hold [worst_slack -through [sta::find_net [$flag_read getName]] -path_delay min -scenes fast] ps at fast"
+}
+
 # Routing of the touched nets
 # Only V1 and above may change: every M1 shape of the design is compared before and after.
 set touched [lsort -unique [lmap net $touched { if {$net eq "NULL"} continue; set net }]]
@@ -568,6 +590,18 @@ if {$routed} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
+}
+# TRIAL_DETAILED_ROUTE=0 stops a routed trial at the incremental global route and times the
+# change on global-route estimates of every net (the extraction of the untouched nets can't be
+# mixed with estimates of the touched ones). No database is written then.
+set detailed [expr {![info exists ::env(TRIAL_DETAILED_ROUTE)] || $::env(TRIAL_DETAILED_ROUTE)}]
+if {$routed && !$detailed} {
+    estimate_parasitics -global_routing
+    utl::report "Detailed routing left out (TRIAL_DETAILED_ROUTE=0): figures on global-route estimates"
+    change_figures ", global-route estimates"
+    exit
+}
+if {$routed} {
     # As in the ECO, the fillers come out for the detailed router and go back after it, on the
     # same free sites, since no cell moves. (With them in place, the trial on r10's final
     # database read 1,540 violations after the router's first pass and was stopped for time;
@@ -611,21 +645,4 @@ write_verilog $::env(RESULTS_DIR)/respin_trial_$stage.v
 
 # Figures after the change
 load_parasitics after
-design_slack "Trial"
-set through [sta::find_net [$palette_n getName]]
-set mode_after [worst_slack -from $mode_starts -to $decision_ends -path_delay max -scenes slow]
-set new_gates [worst_slack -through $through -to $decision_ends -path_delay max -scenes slow]
-report_paths "Mode select through the new gates, slow" -through $through -to $decision_ends -path_delay max -scenes slow
-report_paths "Mode select through the new gates, fast hold" -through $through -to $decision_ends -path_delay min -scenes fast
-set mode_hold_after [worst_slack -from $mode_starts -to $decision_ends -path_delay min -scenes fast]
-utl::report "Mode select after the change: worst setup slack $mode_after ps at slow, $new_gates ps through the new gates (base $mode_before ps)"
-utl::report "Mode select after the change: worst hold slack $mode_hold_after ps at fast, [worst_slack -through $through -to $decision_ends -path_delay min -scenes fast] ps through the new gates (base $mode_hold_before ps)"
-
-set flag_d_pin [sta_pin $flag_flop D]
-report_paths "Flag input, slow" -to $flag_d_pin -path_delay max -scenes slow
-report_paths "Flag input, fast hold" -to $flag_d_pin -path_delay min -scenes fast
-report_paths "Flag read, slow" -through [sta::find_net [$flag_read getName]] -path_delay max -scenes slow
-report_paths "Flag read, fast hold" -through [sta::find_net [$flag_read getName]] -path_delay min -scenes fast
-utl::report "Flag flip-flop D: setup [worst_slack -to $flag_d_pin -path_delay max -scenes slow] ps at slow, hold [worst_slack -to $flag_d_pin -path_delay min -scenes fast] ps at fast"
-utl::report "Flag read: setup [worst_slack -through [sta::find_net [$flag_read getName]] -path_delay max -scenes slow] ps at slow, hold [worst_slack -through [sta::find_net [$flag_read getName]] -path_delay min -scenes fast] ps at fast"
-
+change_figures ""
