@@ -155,3 +155,25 @@ of macros. Commit is the one whose files the run used.
      - 0 (router)
      - r10's, with 95 cells added (8 clock, 87 hold buffers)
      - r11_eco.rst
+   * - r12
+     - r11's routed database as the first round, second ECO round of b752be8
+     - routed clean in one attempt; GDS and the whole sign-off (25 checks
+       pass)
+     - +5.6 (sign-off)
+     - 0
+     - -2.9 ps at FF in func and shift, 3 endpoints; shift at SS +7.9
+     - none
+     - 0 (router); sign-off DRC passes
+     - r11's, with 5 cells added (1 clock, 4 hold buffers)
+     - r12_second_eco_round.rst
+   * - r13
+     - r12's second-round database, third ECO round of ead0d53
+     - routed clean in one attempt; sign-off started at the end of the
+       session
+     - +5.5 (the ECO's extraction)
+     - 0
+     - +4.8 ps (the ECO's extraction, flow corners)
+     - none
+     - 0 (router)
+     - r12's, with 4 hold buffers added and one clock buffer removed
+     - r13_third_eco_round.rst
