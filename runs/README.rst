@@ -168,12 +168,12 @@ of macros. Commit is the one whose files the run used.
      - r12_second_eco_round.rst
    * - r13
      - r12's second-round database, third ECO round of ead0d53
-     - routed clean in one attempt; sign-off started at the end of the
-       session
-     - +5.5 (the ECO's extraction)
+     - routed clean in one attempt; GDS and the whole sign-off (25 checks
+       pass, runs/signoff.csv)
+     - +5.6 (sign-off)
      - 0
-     - +4.8 ps (the ECO's extraction, flow corners)
+     - -2.4 ps at FF in func and shift, 2 endpoints
      - none
-     - 0 (router)
+     - 0 (router); sign-off DRC passes
      - r12's, with 4 hold buffers added and one clock buffer removed
      - r13_third_eco_round.rst

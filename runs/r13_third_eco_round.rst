@@ -56,6 +56,30 @@ The stage's extraction afterwards read:
    After the ECO: setup 5.5 ps (TNS 0.0 ps), hold 4.8 ps
 
 These are the flow's figures (SS and FF, functional constraints with the
-scan inputs' shift budget in place). The final report, views and
-sign-off of this database were started at the end of the session; the
-README says whether their figures were read.
+scan inputs' shift budget in place).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` (final report and
+views on 12 threads first) gave 25 passing checks, as r12, and renewed
+``runs/signoff.csv``. The port-register spread now passes (41.5 ps at SS,
+``u_output.wb_read[1]``), and so does the clock-pin slew (56.5 ps at TT
+on ``u_hasher.port_valid``, back on its upper tree net). Setup reads
++5.6 ps at SS. Hold in shift passes at SS (+7.8 ps) and TT (+8.6 ps).
+What fails:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.002411 ns (at least 0), wb_ready to u_output.wb_valid$_SDFFE_PN0P_/D; 2 of 33867 endpoints miss, by 0.0028 ns in all
+   fail hold/shift/FF: -0.002411 ns (at least 0), wb_ready to u_output.wb_valid$_SDFFE_PN0P_/D; 2 of 34616 endpoints miss, by 0.0028 ns in all
+   fail drop/VSS: 2.1774 % (at most 2), 15.2 mV at u_input.u_buffer_high.u_macro (6.232, 66.192)
+
+The ECO's extraction had read hold +4.8 ps or better everywhere, so on
+this input port path sign-off and the flow differ by about 7 ps. The
+cause was not looked into for time. The sign-off run with the pending
+file of its checkout also reported the setup and slew rows of that file
+as having nothing under them; those rows are gone from
+``signoff/pending``. The project's own checks of this run were still
+running when the session ended, apart from the floorplan, spare and SLVT
+targets, which passed.

@@ -16,32 +16,26 @@ Status
 
 The base revision has a GDS and has been through the whole sign-off in
 both modes at SS, TT and FF, and is not signed off. The latest sign-off
-is run r12 (`runs/r12_second_eco_round.rst`): r10's routed database (a
-clean build of a36432b through detailed routing) after two rounds of the
-ECO on the routed database, the first made by the ECO of 11b7b3f (run
-r11) and the second by b752be8, then `make final views` and `make
-signoff SIGNOFF_ARGS=--record`. Twenty-five checks pass, among them setup
-(+5.6 ps at SS), clock-pin slew (49.6 ps at TT), hold in shift at SS and
-TT, DRC, LVS, equivalence, gate-level simulation, routing and power.
-Hold at FF misses by 2.9 ps at 3 endpoints in both modes, behind the
-second round's own clock-slew buffer, and two port registers sit 74.2 ps
-after the mean clk arrival at SS, behind a slew buffer of the first
-round. Each stands as a row of `signoff/pending`. `runs/signoff.csv`
-still holds r10's recorded figures.
-
-The ECO now runs three rounds, the last without clock edits, and keeps
-port registers off the slew buffers (ead0d53). Run r13
-(`runs/r13_third_eco_round.rst`) made the third round on r12's database:
-it moved the two port registers back to their upper tree net, removed
-their buffer and added four hold buffers, and routed clean in 1 h 3 min.
-Its own extraction reads setup +5.5 ps and hold +4.8 ps. Its final
-report, views and sign-off were started at the end of this session and
-have not been read, so r13 is not yet a sign-off result.
+is run r13 (`runs/r13_third_eco_round.rst`, `runs/signoff.csv`): r10's
+routed database (a clean build of a36432b through detailed routing)
+after three rounds of the ECO on the routed database, the first made by
+the ECO of 11b7b3f (run r11), the second by b752be8 (run r12) and the
+third, without clock edits, by ead0d53, then `make final views` and
+`make signoff SIGNOFF_ARGS=--record`. Twenty-five checks pass, among
+them setup (+5.6 ps at SS), clock-pin slew (56.5 ps at TT), the
+port-register clock spread (41.5 ps at SS), hold in shift at SS and TT,
+DRC, LVS, equivalence, gate-level simulation, routing and power. Hold at
+FF misses by 2.4 ps at 2 endpoints in both modes (`wb_ready` to
+`u_output.wb_valid`), where the ECO's own extraction had read +4.8 ps,
+and the VSS drop is over its limit. Each stands as a row of
+`signoff/pending`. r12 (`runs/r12_second_eco_round.rst`) had missed hold
+by 2.9 ps behind its own clock-slew buffer and put two port registers
+74.2 ps off the mean, which led to the third round.
 
 The static drop was read with the bump sites of the new grid
 (`scripts/bump_sites.py`): VDD passes at 1.48% and VSS reads 2.18%
 against 2% at the west-edge SRAMs, 17 um from the nearest VSS bump
-column (r10 and r12). It needs a change of the grid and a new route.
+column (r10, r12 and r13). It needs a change of the grid and a new route.
 
 The respin trial (`runs/respin_trial.rst`) has made both late changes on
 r10's final database: change 1 takes four spare gates and change 2 a
@@ -66,22 +60,22 @@ Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS | no negative slack | +5.6 ps | r12 sign-off |
-| Hold in func | no negative slack | -2.9 ps at FF, 3 endpoints | r12 sign-off |
-| Hold in shift | no negative slack | +7.9 ps at SS, +7.6 ps at TT, -2.9 ps at FF (3 endpoints) | r12 sign-off |
+| Setup at SS | no negative slack | +5.6 ps | r13 sign-off |
+| Hold in func | no negative slack | -2.4 ps at FF, 2 endpoints | r13 sign-off |
+| Hold in shift | no negative slack | +7.8 ps at SS, +8.6 ps at TT, -2.4 ps at FF (2 endpoints) | r13 sign-off |
 | Detailed route | no violation | 0 after 7 passes, 1 h 55 min on 13 threads, 42.3 GB | r10 |
 | DRC, LVS | no error beyond a stock block's | pass (DRC on 72 of 360 windows) | r10 sign-off |
 | Throughput | 16 cycles per block | 16 | r10 sign-off, bench `workload` |
 | Decision latency | at most 31 cycles | 28 | r10 sign-off, bench `workload` |
-| Port-register clock spread | 5% of the period (47.6 ps) | 74.2 ps at SS, 58.1 ps at FF, 2 registers | r12 sign-off |
-| Clock-pin slew | 60 ps at TT | 49.6 ps | r12 sign-off |
-| Idle standard-cell power | at most 15% of full load | 9.50% (3.284 of 34.575 mW) | r12 own check |
-| Static IR drop | at most 2% per rail | 1.48% VDD, 2.18% VSS | r12 sign-off |
-| Spare cells | 2% of cell area, 25 um reach | 2.60%, worst reach 16.6 um | r12 own check |
+| Port-register clock spread | 5% of the period (47.6 ps) | 41.5 ps at SS | r13 sign-off |
+| Clock-pin slew | 60 ps at TT | 56.5 ps | r13 sign-off |
+| Idle standard-cell power | at most 15% of full load | 9.50% (3.284 of 34.575 mW) | r12 own check (r13's was running at the end of the session) |
+| Static IR drop | at most 2% per rail | 1.48% VDD, 2.18% VSS | r13 sign-off |
+| Spare cells | 2% of cell area, 25 um reach | 2.60%, worst reach 16.6 um | r13 own check |
 | Scan | 16 chains within 5% | 1,062 to 1,063; scan shift passes on every chain | r10 own check; scan shift r12 |
-| SLVT share | at most 25% | 0% | r12 own check |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (survivors 8, 13, 25), control 20 of 20, pass; seed 2 draws 23 of 30 (`tb/README.rst`) | r12 sign-off |
-| Coverage | 90% of lines and branches | 99.6% / 98.6% | r12 sign-off |
+| SLVT share | at most 25% | 0% | r13 own check |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 (survivors 8, 13, 25), control 20 of 20, pass; seed 2 draws 23 of 30 (`tb/README.rst`) | r13 sign-off |
+| Coverage | 90% of lines and branches | 99.6% / 98.6% | r13 sign-off |
 
 Using the repository
 --------------------
