@@ -134,8 +134,11 @@ Power
 
 The supplies are VDD and VSS, reached on the M9 straps. The block's own
 static drop is judged with the supply fed at bump sites on those straps
-at a 40 um pitch per rail, and the chip's grid drop adds to it, so the
-IR-drop limit is shared between the two levels. The nine SRAMs count
+at a 40 um pitch per rail, in a staggered array with the VSS bumps half
+a pitch off the VDD ones both ways. Each bump is taken as a 16 um square
+pad that feeds every strap of its rail under it, so the chip's bump pads
+must be at least that wide over the block. The chip's grid drop adds to
+the block's, so the IR-drop limit is shared between the two levels. The nine SRAMs count
 1.5 mW for each single-port and 2.5 mW for each two-port macro.
 
 Test

@@ -4,6 +4,8 @@ import sys
 import odb
 
 BUMP_PITCH_UM = 40.0
+PAD_UM = 16.0
+POINT_STEP_UM = 2.0
 LAYER = "M9"
 
 database = odb.dbDatabase.create()
@@ -26,7 +28,9 @@ def strap_centers(net_name):
 
 # One bump per rail every 40 um along and across the straps
 # VSS bumps sit half a pitch off the VDD ones in both directions, as in a staggered array. Each
-# bump lands on the strap of its rail nearest to its column.
+# bump is centred on the strap of its rail nearest to its column. Its pad is 16 um square and
+# feeds every strap of its rail under it, at points 2 um apart along each strap (a single point
+# per bump put the whole current through one spot of the thin M9).
 first_column = strap_centers("VDD")[0][0] if strap_centers("VDD") else 0.0
 sites = {}
 for net_name, phase in (("VDD", 0.0), ("VSS", 0.5)):
@@ -42,14 +46,20 @@ for net_name, phase in (("VDD", 0.0), ("VSS", 0.5)):
         target += BUMP_PITCH_UM
     center = die.yMin() / dbu + die_height / 2 + phase * BUMP_PITCH_UM
     reach = int(die_height // BUMP_PITCH_UM) + 1
+    half = PAD_UM / 2
+    offsets = [step * POINT_STEP_UM - half for step in range(int(PAD_UM / POINT_STEP_UM) + 1)]
     points = []
     for x, y_low, y_high in columns:
+        under_pad = [strap for strap in straps if abs(strap[0] - x) <= half]
         for row in range(-reach, reach + 1):
             y = center + row * BUMP_PITCH_UM
-            if y_low <= y <= y_high:
-                points.append((x, y))
+            if not y_low <= y <= y_high:
+                continue
+            for strap_x, strap_low, strap_high in under_pad:
+                points.extend((strap_x, y + offset) for offset in offsets if strap_low <= y + offset <= strap_high)
     sites[net_name] = points
 
 for net_name, points in sites.items():
-    listed = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
-    print(f"sources.{net_name} = [{listed}]")
+    listed = [f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points]
+    lines = [", ".join(listed[start:start + 6]) for start in range(0, len(listed), 6)]
+    print(f"sources.{net_name} = [\n    " + ",\n    ".join(lines) + ",\n]")
