@@ -63,9 +63,12 @@ status column says whether the covering test has landed and passed.
        leaf, at position 251 of 1,063 in chain 13, with nine spare gates
        (a spare inverter as well, since no true copy of
        ``overshoot_previous`` is left there) and three tie nets cut; its
-       detailed route was stopped for time in the second pass, so
-       routing, M1 and timing after the change are still not checked on a
-       routed database.
+       detailed route was stopped for time in the second pass. On r13's
+       final database the same cells, leaf and chain position come out,
+       and with the changed nets on global-route estimates the flag's
+       input has 3,725.5 ps of setup at SS and 66.8 ps of hold at FF.
+       The detailed route of the changed nets, M1 and the figures on
+       extracted wires after the change are still not checked.
    * - R4
      - At a slice switch the next session's first two blocks took the
        previous session's QP.
@@ -130,8 +133,11 @@ status column says whether the covering test has landed and passed.
        6 GB memory cap before the figures after the change). On r10's
        final database the same four gates come from group ``spare_58``
        with one tie net cut, and the mode select has 378.1 ps before the
-       change; its detailed route was stopped for time, so the figure
-       after the change is still to be read there.
+       change; its detailed route was stopped for time. On r13's final
+       database the mode select has 378.2 ps at SS before the change
+       (extracted) and 355.3 ps after it, through the new gates, with
+       global-route estimates; the figure on extracted wires after a
+       detailed route is still to be read.
    * - R12
      - The latency table left out the wrapper registers; with the FIFO
        in the path the decision came at cycle 32.

@@ -220,6 +220,84 @@ Not run on a routed database: a finished detailed route of the changed
 nets, the routing violation count, the M1 comparison, and every figure
 after the change.
 
+r13's final database
+--------------------
+
+With ``TRIAL_DETAILED_ROUTE=0`` the trial stops after global routing of
+the changed nets and times the result on global-route estimates, so it
+needs no detailed route. On r13's final layout (the sign-off database of
+run r13, at c01678b), 8 threads, about 4 minutes with the extraction:
+
+.. code-block:: text
+
+   make respin-trial TRIAL_DATABASE=.../r13/.../base/6_final.odb TRIAL_DETAILED_ROUTE=0 NUM_CORES=8
+
+   Base: setup WNS 5.5 ps at slow (TNS 0.0 ps) at u_output.wb_read[3]$_SDFFE_PN0P_/D,
+         hold WNS 4.8 ps at fast at u_hasher.u_activity_side1.u_macro/wd_in[43]
+   Mode select before the change: worst setup slack 378.2 ps at slow, worst hold slack 34.6 ps at fast
+   Change 1: 4 spare cells from groups spare_58 4; tie cells whose nets are cut: 1 (spare_58_tie);
+             inputs taken off tie nets 9, left on them as constants 0
+   Change 2: 10 spare cells from groups spare_86 5 spare_79 3 spare_71 2; tie cells whose nets are
+             cut: 3 (spare_86_tie spare_79_tie spare_71_tie); inputs taken off tie nets 20,
+             left on them as constants 0
+   Flag flip-flop spare_86_flop_0: CLK on clknet_leaf_72_ring_clk_regs from clkbuf_leaf_72_ring_clk_regs
+             (BUFx8_ASAP7_75t_L), a ring_clk leaf with 10 clock pins, 8 of them on functional registers
+   Flag flip-flop in the chain from scan_in[13] to scan_out[13], position 251 of 1063
+   Cells: 227506 before, 227506 after
+   Trial, global-route estimates: setup WNS 26.8 ps at slow (TNS 0.0 ps) at u_rate.activity_adjust[0]$_SDFFCE_PN1P_/D,
+         hold WNS -72.1 ps at fast at u_output.dec_taken$_SDFF_PN0_/D
+
+The three ECO rounds left the spare cells alone, so both changes take
+the same cells, tie nets, clock leaf and scan position as on r10's
+final database. Timing at SS (setup) and FF (hold), ``func`` mode, in
+ps. "Before" is on the extracted base, "after" on global-route
+estimates for every net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - Mode select, setup
+     - 378.2
+     - 355.3, through the new gates
+   * - Mode select, hold
+     - 34.6
+     - 48.3 (110.4 through the new gates)
+   * - Flag flip-flop D, setup / hold
+     - none
+     - 3,725.5 / 66.8
+   * - Flag read to ``ring_out_data[1]``, setup / hold
+     - none
+     - 3,776.8 / 112.5
+
+Change 1 leaves 355.3 ps on the mode select, above the 100 ps that the
+plan keeps there. The worst path after the change starts at
+``palette_equal`` and passes two of the new gates:
+
+.. code-block:: text
+
+   Startpoint: u_mode.palette_equal$_DFF_P_
+   Endpoint: u_mode.decision_estimate[10]$_SDFFCE_PP0P_
+     4   12.0  193.8  161.7  581.5 ^ u_mode.palette_equal$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     1    1.7   62.9   71.3  652.9 v spare_58_0_nor2x1_2/Y (NOR2x1_ASAP7_75t_R)
+     1    5.2   94.1   59.3  712.2 ^ spare_58_1_aoi21x1_8/Y (AOI21x1_ASAP7_75t_R)
+     5    3.0   48.8   60.7  772.9 ^ _108060_/Y (OR3x1_ASAP7_75t_R)
+                             917.6   data arrival time
+                            1272.9   data required time
+                             355.3   slack (MET)
+
+The estimates are not the extraction. Under them the clock reaches
+``u_mode.decision_estimate[10]`` 346.2 ps after its edge where the
+extracted base reads 479.0 ps, and the untouched input path into
+``u_output.dec_taken`` reads -72.1 ps of hold where the extracted base
+reads +7.1 ps. The design's worst paths after the change are therefore
+the estimate's, not the change's. The changed paths keep margins of
+tens to thousands of picoseconds, far more than this spread, but the
+figures after the change stay estimates until the changed nets are
+detailed-routed and extracted.
+
 Not checked
 -----------
 
