@@ -70,11 +70,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, written where ORFS's fill step would put its database.
-# It runs in three rounds (flow/eco.tcl), each on the routed result of the one before:
-# 5_route.odb into 5_4_eco.odb, then 5_5_eco.odb, then 6_1_fill.odb. Each round judges the
-# earlier rounds' clock and hold buffers on their routed wires. The first two also put
-# register clock pins over the slew bar onto buffers of their own, the last makes no clock
-# edit, so that the hold repair sees every clock wire routed. ECO_SCRIPT=flow/eco_supplies.tcl
+# It runs in four rounds (flow/eco.tcl), each on the routed result of the one before:
+# 5_route.odb into 5_4_eco.odb, then 5_5_eco.odb, 5_6_eco.odb and 6_1_fill.odb. Each round
+# judges the earlier rounds' clock and hold buffers on their routed wires. The first two also
+# put register clock pins over the slew bar onto buffers of their own, the last two make no
+# clock edit, so that the hold repair sees every clock wire routed. A round that changes
+# nothing skips detailed routing. ECO_SCRIPT=flow/eco_supplies.tcl
 # only connects the fillers' supplies of 5_route.odb (run r09).
 ECO_SCRIPT ?= flow/eco.tcl
 # Each round extracts its input in a process of its own first (extract.tcl). Where the
@@ -104,8 +105,11 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb
 	$(call eco_round,5_4_eco.odb,5_5_eco.odb,5_5_eco,1)
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_5_eco.odb
-	$(call eco_round,5_5_eco.odb,6_1_fill.odb,5_6_eco,0)
+$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_eco.odb
+	$(call eco_round,5_5_eco.odb,5_6_eco.odb,5_6_eco,0)
+
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_6_eco.odb
+	$(call eco_round,5_6_eco.odb,6_1_fill.odb,5_7_eco,0)
 else
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	rm -f $@

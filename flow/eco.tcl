@@ -1,5 +1,5 @@
 # Timing and clock ECO on a routed database (make eco), one round
-# The Makefile runs three rounds, each on the routed result of the one before, so that every
+# The Makefile runs four rounds, each on the routed result of the one before, so that every
 # round sees the earlier rounds' new cells on their routed wires. ECO_INPUT
 # and ECO_OUTPUT name the databases in the results folder, ECO_STEM the round's files
 # (STEM_before.spef from extract.tcl, STEM_after.spef and STEM_drc.rpt from this script).
@@ -56,6 +56,51 @@ proc report_eco_slack {when} {
         [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack min]]
 }
 report_eco_slack Routed
+
+# Port budgets at each corner's mean
+# With SS and FF loaded together, at_mean_arrival picks the register nearest the mean at both
+# corners at once. On r13's database the clk register sat 20.1 ps after the SS mean and 8.3 ps
+# after the FF mean. Sign-off loads one corner at a time and counts from a register at that
+# corner's mean, so here input hold at FF read 7.5 ps better than there (wb_ready to
+# u_output.wb_valid: +5.1 ps here, -2.4 ps there), and input setup at SS 20 ps worse, which
+# kept hold repair off such paths. Each port budget of the SDC is therefore moved by the
+# register's offset at the corner that judges it: minimum delays at FF, maximum ones at SS.
+proc reference_offsets {clock} {
+    set keys [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $keys] != 1} {
+        utl::error FLW 935 "$clock has [llength $keys] reference registers in this session, one expected"
+    }
+    set pin $::clock_arrival::chosen([lindex $keys 0])
+    set offsets {}
+    foreach {side corner} {min fast max slow} {
+        dict set offsets $side [expr {[clock_pin_arrival $pin $clock $corner] - [mean_clock_arrival $clock $corner]}]
+    }
+    return [list $pin $offsets]
+}
+set budgets_sdc $::env(RESULTS_DIR)/$::env(ECO_STEM)_budgets.sdc
+write_sdc $budgets_sdc
+set stream [open $budgets_sdc]
+set budget_lines [split [read $stream] \n]
+close $stream
+foreach clock {clk ring_clk} {
+    lassign [reference_offsets $clock] pin offsets
+    set reference($clock) [list $pin [dict get $offsets min]]
+    set pin_name [get_full_name $pin]
+    set moved 0
+    foreach line $budget_lines {
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+            $line -> kind value line_clock side line_pin port]} continue
+        if {$line_clock ne $clock || $line_pin ne $pin_name} continue
+        set offset [dict get $offsets $side]
+        set value [expr {$kind eq "input" ? $value - $offset : $value + $offset}]
+        set_${kind}_delay -clock $clock -reference_pin $pin -$side $value [get_ports $port]
+        incr moved
+    }
+    if {$moved == 0} { utl::error FLW 936 "no port budget of $clock counts from $pin_name" }
+    utl::report [format "Port budgets of %s from %s: %d moved, by %+.1f ps at FF and %+.1f ps at SS" \
+        $clock $pin_name $moved [dict get $offsets min] [dict get $offsets max]]
+}
+report_eco_slack "Port budgets at each corner's mean"
 
 # Every edit is judged on the extracted parasitics
 # No estimate replaces them (r10's ECO judged hold on placement estimates, which showed one
@@ -210,11 +255,11 @@ repair_timing -hold -hold_margin 5 -verbose
 
 # Hold in shift mode
 # As the shift constraints do, the crossings between the clocks are timed, and the scan inputs
-# are budgeted from the mean clk arrival with no minimum delay; the functional constraints give
-# the scan inputs no input delay and no hold check. scan_en is held at 1 so that every scan
-# flip-flop takes its scan input. test_mode stays free: OpenSTA passes no clock through an ICG
-# whose SE is held at 1, and the registers behind the unit gates would go untimed (the tree
-# stage's repair_shift_hold holds it). The mean clk arrival is read with the gates passing, as
+# are budgeted from the mean clk arrival with no minimum delay, less the FF offset above. The
+# functional constraints give the scan inputs no input delay and no hold check. scan_en is held
+# at 1 so that every scan flip-flop takes its scan input. test_mode stays free: OpenSTA passes
+# no clock through an ICG whose SE is held at 1, and the registers behind the unit gates would
+# go untimed (the tree stage's repair_shift_hold holds it). The mean clk arrival is read with the gates passing, as
 # sign-off reads it. Its input delay (with a reference pin, so it can't be unset) stays
 # afterwards, where the functional bound on the scan inputs' setup is a set_max_delay and
 # their hold check is taken off again.
@@ -222,7 +267,8 @@ proc repair_scan_hold {args} {
     set scan_in [get_ports {scan_in[*]}]
     set crossings {{clk ring_clk} {ring_clk clk}}
     unset_path_exceptions -hold -from $scan_in
-    set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_in
+    lassign $::reference(clk) pin offset
+    set_input_delay -clock clk -reference_pin $pin -min [expr {-$offset}] $scan_in
     foreach pair $crossings {
         unset_path_exceptions -hold -from [get_clocks [lindex $pair 0]] -to [get_clocks [lindex $pair 1]]
     }
@@ -322,7 +368,12 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
 }
 
 # Detailed routing of the changed nets, then fill and supplies again
-detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -verbose 1
+# A round that changed nothing leaves the wires as they are.
+if {[dict size $changed_nets] > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -verbose 1
+} else {
+    utl::report "ECO: nothing changed, detailed routing left out"
+}
 filler_placement $::env(FILL_CELLS)
 connect_supplies
 rename_clashing_nets

@@ -77,9 +77,19 @@ What fails:
 
 The ECO's extraction had read hold +4.8 ps or better everywhere, so on
 this input port path sign-off and the flow differ by about 7 ps. The
-cause was not looked into for time. The sign-off run with the pending
-file of its checkout also reported the setup and slew rows of that file
-as having nothing under them; those rows are gone from
-``signoff/pending``. The project's own checks of this run were still
-running when the session ended, apart from the floorplan, spare and SLVT
-targets, which passed.
+cause was found afterwards (run r14): with SS and FF loaded together,
+the flow's port budgets count from a register 8.3 ps after the FF mean,
+where sign-off's count from one at the FF mean. The sign-off run with
+the pending file of its checkout also reported the setup and slew rows
+of that file as having nothing under them; those rows are gone from
+``signoff/pending``.
+
+The project's own checks of this run (``make own-checks``) all passed:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 17004 of 17004 scan flip-flops, each chain its traced length and inversion
+   XCHECK PASS: pix_ready, prev_ready, dec_valid, wb_valid, ring_out_valid known after reset, 400 clk cycles after release
+   IDLE POWER PASS idle 3.280 mW, full 34.572 mW, ratio 0.0949
+
+The floorplan, spare and SLVT targets passed as well.
