@@ -177,3 +177,14 @@ of macros. Commit is the one whose files the run used.
      - 0 (router); sign-off DRC passes
      - r12's, with 4 hold buffers added and one clock buffer removed
      - r13_third_eco_round.rst
+   * - r14
+     - r13's third-round database, fourth ECO round of 3347b15
+     - routed clean in one attempt; GDS and the whole sign-off, SIGNOFF
+       PASS (runs/signoff.csv)
+     - +5.5 (sign-off)
+     - 0
+     - +0.3 ps at FF in func and shift
+     - none
+     - 0 (router); sign-off DRC passes
+     - r13's, with 9 hold buffers added
+     - r14_fourth_eco_round.rst

@@ -9,37 +9,36 @@ with a QP for every block, and keeps up to sixteen game sessions within
 their slice budgets. It is one flat ASAP7 block, `rustaq_rc`, at 1.05 GHz
 with nine SRAM macros.
 
-![Final layout of run r09 from its GDS, SRAMs in white along the edges](runs/r09_final.png)
+![Final layout of run r14 from its GDS, SRAMs in white along the edges](runs/r14_final.png)
 
 Status
 ------
 
-The base revision has a GDS and has been through the whole sign-off in
-both modes at SS, TT and FF, and is not signed off. The latest sign-off
-is run r13 (`runs/r13_third_eco_round.rst`, `runs/signoff.csv`): r10's
-routed database (a clean build of a36432b through detailed routing)
-after three rounds of the ECO on the routed database, the first made by
-the ECO of 11b7b3f (run r11), the second by b752be8 (run r12) and the
-third, without clock edits, by ead0d53, then `make final views` and
-`make signoff SIGNOFF_ARGS=--record`. Twenty-five checks pass, among
-them setup (+5.6 ps at SS), clock-pin slew (56.5 ps at TT), the
-port-register clock spread (41.5 ps at SS), hold in shift at SS and TT,
-DRC, LVS, equivalence, gate-level simulation, routing and power. Hold at
-FF misses by 2.4 ps at 2 endpoints in both modes (`wb_ready` to
-`u_output.wb_valid`), where the ECO's own extraction had read +4.8 ps.
-Each mode's miss stands as a row of `signoff/pending`. The cause is that
-with SS and FF loaded together the flow's port budgets counted from a
-register 8.3 ps after the FF mean. The ECO now moves each budget to the
-judging corner's mean, and the Makefile runs a fourth round with it;
-that round on r13's database (run r14) had not finished at this
-commit. r12 (`runs/r12_second_eco_round.rst`) had missed hold
-by 2.9 ps behind its own clock-slew buffer and put two port registers
-74.2 ps off the mean, which led to the third round.
+The base revision is signed off: run r14 (`runs/r14_fourth_eco_round.rst`)
+gave SIGNOFF PASS, 28 checks passing in both modes at SS, TT and FF, and
+`runs/signoff.csv` holds its figures. Its layout is r10's routed database
+(a clean build of a36432b through detailed routing) after four rounds of
+the ECO on the routed database, made by the ECO of 11b7b3f (run r11),
+b752be8 (r12), ead0d53 (r13) and 3347b15 (r14), then `make signoff
+SIGNOFF_ARGS=--record` and, with the emptied pending list removed,
+`signoff run signoff/rustaq_rc.toml -j 8 --record`. Setup has +5.5 ps at
+SS and hold +0.3 ps at FF (`dec_ready` to `u_output.dec_taken`); the
+clock-pin slew is 56.5 ps at TT and the port-register spread 41.0 ps at
+SS. No item is pending.
+
+What is still open is that `make signoff` from a clean checkout has not
+been shown to rebuild this layout. Rounds 1 to 3 were made by earlier
+versions of `flow/eco.tcl`, so the committed ECO run from r10's routed
+database would give another database, which has not been signed off
+(four rounds take about five hours). r13 (`runs/r13_third_eco_round.rst`)
+had missed hold at FF by 2.4 ps because with SS and FF loaded together
+the flow's port budgets counted from a register 8.3 ps after the FF mean.
+The ECO now moves each budget to the judging corner's mean.
 
 The static drop is read with the supply fed at the bump sites on the
 M9 straps (`scripts/bump_sites.py`), each bump a 16 um pad over the
-straps of its rail. On r13's layout that reads 1.10% on VDD and 1.09% on
-VSS (`signoff run --only ir`, not recorded). The earlier model, one feed
+straps of its rail. On r14's layout that reads 1.10% on VDD and 1.09% on
+VSS (r14 sign-off; r13 read the same with `signoff run --only ir`). The earlier model, one feed
 point a bump, had read VSS at 2.18% at the west-edge SRAMs in r10, r12
 and r13, since the whole current of a bump then entered the thin M9 at
 one spot. The pad width is a requirement on the chip's bump array
@@ -69,22 +68,22 @@ Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS | no negative slack | +5.6 ps | r13 sign-off |
-| Hold in func | no negative slack | -2.4 ps at FF, 2 endpoints | r13 sign-off |
-| Hold in shift | no negative slack | +7.8 ps at SS, +8.6 ps at TT, -2.4 ps at FF (2 endpoints) | r13 sign-off |
-| Detailed route | no violation | 0 after 7 passes, 1 h 55 min on 13 threads, 42.3 GB | r10 |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 72 of 360 windows) | r10 sign-off |
-| Throughput | 16 cycles per block | 16 | r10 sign-off, bench `workload` |
-| Decision latency | at most 31 cycles | 28 | r10 sign-off, bench `workload` |
-| Port-register clock spread | 5% of the period (47.6 ps) | 41.5 ps at SS | r13 sign-off |
-| Clock-pin slew | 60 ps at TT | 56.5 ps | r13 sign-off |
-| Idle standard-cell power | at most 15% of full load | 9.49% (3.280 of 34.572 mW) | r13 own check |
-| Static IR drop | at most 2% per rail | 1.10% VDD, 1.09% VSS, with 16 um bump pads (1.48% and 2.18% with one point a bump) | r13 layout, `signoff run --only ir` with the pad model (one point a bump: r13 sign-off) |
-| Spare cells | 2% of cell area, 25 um reach | 2.60%, worst reach 16.6 um | r13 own check |
-| Scan | 16 chains within 5% | 1,062 to 1,063; scan shift passes on every chain | r10 own check; scan shift r12 |
-| SLVT share | at most 25% | 0% | r13 own check |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (survivors 8, 13, 25), control 20 of 20, pass; seed 2 draws 23 of 30 (`tb/README.rst`) | r13 sign-off |
-| Coverage | 90% of lines and branches | 99.6% / 98.6% | r13 sign-off |
+| Setup at SS | no negative slack | +5.5 ps | r14 sign-off |
+| Hold in func | no negative slack | +0.3 ps at FF | r14 sign-off |
+| Hold in shift | no negative slack | +7.9 ps at SS, +8.4 ps at TT, +0.3 ps at FF | r14 sign-off |
+| Detailed route | no violation | 0 (r10: 7 passes, 1 h 55 min on 13 threads, 42.3 GB; r14's ECO round: 5 passes, 1 h 1 min on 12 threads, 44.2 GB) | r14 sign-off routing check |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 72 of 360 windows) | r14 sign-off |
+| Throughput | 16 cycles per block | 16 | r14 sign-off, bench `workload` |
+| Decision latency | at most 31 cycles | 28 | r14 sign-off, bench `workload` |
+| Port-register clock spread | 5% of the period (47.6 ps) | 41.0 ps at SS | r14 sign-off |
+| Clock-pin slew | 60 ps at TT | 56.5 ps | r14 sign-off |
+| Idle standard-cell power | at most 15% of full load | 9.49% (3.280 of 34.574 mW) | r14 own check |
+| Static IR drop | at most 2% per rail | 1.10% VDD, 1.09% VSS, with 16 um bump pads (r13 with one point a bump: 1.48% and 2.18%) | r14 sign-off |
+| Spare cells | 2% of cell area, 25 um reach | 2.60%, worst reach 16.6 um | r14 own check |
+| Scan | 16 chains within 5% | 1,062 to 1,063; scan shift passes on every chain | r14 own check |
+| SLVT share | at most 25% | 0% | r14 own check |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 (survivors 8, 13, 25), control 20 of 20, pass; seed 2 draws 23 of 30 (`tb/README.rst`) | r14 sign-off |
+| Coverage | 90% of lines and branches | 99.6% / 98.6% | r14 sign-off |
 
 Using the repository
 --------------------
@@ -127,6 +126,6 @@ should share the machine with either detailed route.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, scan, floorplan, power grid, spares, placement, clock, routing, ECO and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks, CI, pictures and helpers |
-| `signoff/` | sign-off configuration, the specification's limits and the open items (`pending`) |
+| `signoff/` | sign-off configuration and the specification's limits; open items go in `signoff/pending`, which r14 left without a row |
 | `eco/` | the scratch respin trial on the base database |
 | `runs/` | run table, run records and the sign-off figures |
