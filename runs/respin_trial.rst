@@ -298,6 +298,76 @@ tens to thousands of picoseconds, far more than this spread, but the
 figures after the change stay estimates until the changed nets are
 detailed-routed and extracted.
 
+r14's final database, routed
+----------------------------
+
+``make respin-trial TRIAL_DATABASE=.../r14/.../base/6_final.odb
+NUM_CORES=8`` on the signed-off layout of run r14 (at ec4130d), this
+time through detailed routing of the changed nets, extraction and
+timing. It took 1 h 36 min, of which 1 h 26 min 51 s was the detailed
+route, with a peak of 39.7 GB. The changes, cells, tie nets, clock leaf
+and scan position came out as on r13's database (r14 added only hold
+buffers elsewhere).
+
+.. code-block:: text
+
+   Base: setup WNS 5.5 ps at slow (TNS 0.0 ps) at u_levels.g_lane[0].u_lane.level[3]$_SDFF_PP0_/D,
+         hold WNS 5.2 ps at fast at u_transform.g_read[0].g_entry[0].along_row[22]$_DFFE_PP_/SI
+   Cells: 227518 before, 227518 after
+   [INFO DRT-0199]   Number of violations = 684.   (passes 1 to 4: 477, 476, 4, 0)
+   Routing violations after the change: 0
+   Touched nets: 32, V1 vias on them 398 before and 411 after
+   M1 routing shapes: 0 before, 0 after; 0 removed, 0 added
+   Trial: setup WNS 5.6 ps at slow (TNS 0.0 ps) at u_levels.g_lane[0].u_lane.level[3]$_SDFF_PP0_/D,
+          hold WNS 5.2 ps at fast at u_ring.u_status_sender.u_acknowledge_sync.first_stage$_SDFF_PN0_/SI
+
+Timing at SS (setup) and FF (hold), ``func`` mode, in ps, both on
+extracted wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before
+     - After
+   * - Mode select, setup
+     - 378.2
+     - 280.5, through the new gates
+   * - Mode select, hold
+     - 34.6
+     - 49.6 (107.6 through the new gates)
+   * - Flag flip-flop D, setup / hold
+     - none
+     - 3,582.2 / 63.5
+   * - Flag read to ``ring_out_data[1]``, setup / hold
+     - none
+     - 3,566.2 / 110.5
+   * - Design setup WNS / hold WNS
+     - 5.5 / 5.2
+     - 5.6 / 5.2
+
+Change 1 costs 97.7 ps on the mode select and leaves 280.5 ps, above the
+100 ps that the plan keeps there. The worst path after the change is
+the one that the global-route estimates found on r13's database, with
+74.8 ps less slack on extracted wires than on those estimates:
+
+.. code-block:: text
+
+   Startpoint: u_mode.palette_equal$_DFF_P_
+   Endpoint: u_mode.decision_estimate[10]$_SDFFCE_PP0P_
+     4   10.7  176.4  153.5  713.0 ^ u_mode.palette_equal$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+     1    1.6   58.6   67.2  780.2 v spare_58_0_nor2x1_2/Y (NOR2x1_ASAP7_75t_R)
+     1    5.2   94.1   58.3  838.6 ^ spare_58_1_aoi21x1_8/Y (AOI21x1_ASAP7_75t_R)
+     5    5.8   92.1   78.6  917.2 ^ _108060_/Y (OR3x1_ASAP7_75t_R)
+                            1132.2   data arrival time
+                            1412.6   data required time
+                             280.5   slack (MET)
+
+The route added no M1 shape, and the design's worst paths do not pass
+through either change. As in every incremental route on these
+databases, the first pass read hundreds of violations for 32 touched
+nets; they were gone after the fifth pass.
+
 Not checked
 -----------
 
@@ -305,6 +375,7 @@ Not checked
   were derived by hand from the netlist, with the QN polarity checked
   against ``decision_colors`` and the synthesized netlist.
 - The ``shift`` mode and the scan shift simulation on the trial netlist.
-- The M1 enclosure of new V1 vias against the pin shapes, and the layout
-  XOR, which only the respin's GDS can show.
+- The M1 enclosure of new V1 vias against the pin shapes (the router's
+  own check passed, sign-off's DRC was not run), and the layout XOR,
+  which only the respin's GDS can show.
 - Sign-off of the trial database.

@@ -45,13 +45,13 @@ one spot. The pad width is a requirement on the chip's bump array
 (`doc/integration.rst`).
 
 The respin trial (`runs/respin_trial.rst`) has made both late changes on
-r13's final database: change 1 takes four spare gates and change 2 a
-spare flip-flop and nine gates (ten cells), on an existing ungated
-`ring_clk` leaf and scan chain, cutting four tie nets. With the changed
-nets globally routed and timed on global-route estimates, the mode
-select keeps 355.3 ps at SS (378.2 ps before the change, extracted).
-No detailed route of the changed nets has finished yet, so routing
-violations and the extracted figures after the change are not known.
+r14's signed-off database as a scratch ECO: change 1 takes four spare
+gates and change 2 a spare flip-flop and nine gates, on an existing
+ungated `ring_clk` leaf and scan chain, cutting four tie nets. The 32
+changed nets routed without a violation or a new M1 shape, and on
+extracted wires the mode select keeps 280.5 ps at SS (378.2 ps before
+the change). The trial is not the respin: it has no RTL patch, no
+equivalence run and no sign-off.
 
 RTL freeze
 ----------
