@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Runs repeat exactly only at one thread count, so the count is pinned. Twelve threads
+# peaked at 44 GB in an ECO round's detailed routing, the most that this 47 GB machine holds.
+NUM_CORES ?= 12
 
 # Flow work folder
 WORK ?= build/rustaq_rc
