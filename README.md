@@ -106,14 +106,16 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make cases` | rewrites `tests/cases` from the reference model |
 | `make unit-sizes` | cells, flip-flops and area of each unit (Yosys, ASAP7 RVT at SS) |
 
-`build/` is scratch; nothing in it is committed. A whole `make signoff`
-on 8 threads takes about eight hours: 40 minutes to the clock tree,
-2 h 20 min and 36 GB of detailed routing, up to four hours for the ECO
-(about an hour a round on 12 threads and up to 44 GB in r12 and r13, a
-round may run three times on DRT-1231, and one that changes nothing
-skips detailed routing),
-and 35 minutes for the final report, the views and sign-off. Detailed
-routing on 13 threads took 1 h 55 min and 42 GB in r10. Nothing else
+`build/` is scratch; nothing in it is committed. `make` runs every stage
+on 12 threads (`NUM_CORES`, pinned since a run repeats exactly only at one
+thread count, and the most that 47 GB holds in detailed routing). Before
+that pin, r10 ran to the clock tree on 8 threads and routed on 13, and
+r14's ECO rounds ran on 12. A whole `make signoff` takes about eight hours:
+40 minutes to the clock tree, about 2 h of detailed routing (1 h 55 min and
+42 GB on 13 threads in r10), up to four hours for the ECO (about an hour a
+round and up to 44 GB in r12 to r14, a round may run three times on
+DRT-1231, and one that changes nothing skips detailed routing), and 35
+minutes for the final report, the views and sign-off. Nothing else
 should share the machine with either detailed route.
 
 | Folder | Contents |
