@@ -11,6 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: synth floorplan global-place place cts route eco final views signoff own-checks layout-picture
+.PHONY: database-picture
 .PHONY: respin-trial
 .PHONY: check-final scan-shift xcheck idle-power
 .PHONY: check-placed check-floorplan early ci-flow FORCE
@@ -204,6 +205,21 @@ idle-power:
 PICTURE ?= $(WORK)/layout.png
 layout-picture: $(RESULTS)/6_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd out=$(PICTURE)
+
+# Layout picture of a database that has no GDS yet (a run that stopped before the final
+# stage): its DEF is streamed by the flow's own GDS step in a work folder of its own, so that
+# no stage's files change
+PICTURE_DATABASE ?= $(RESULTS)/5_route.odb
+PICTURE_WORK ?= $(WORK)/picture
+PICTURE_RESULTS = $(PICTURE_WORK)/results/asap7/rustaq_rc/base
+database-picture:
+	rm -rf $(PICTURE_WORK)
+	mkdir -p $(PICTURE_RESULTS)
+	$(ORFS) WORK_HOME=$(PICTURE_WORK) run RUN_SCRIPT=$(abspath scripts/write_def.tcl) \
+		RUN_LOG_NAME_STEM=picture_def PICTURE_ODB=$(abspath $(PICTURE_DATABASE)) \
+		PICTURE_DEF=$(abspath $(PICTURE_RESULTS))/6_final.def
+	$(ORFS) WORK_HOME=$(PICTURE_WORK) do-gds
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(PICTURE_RESULTS)/6_final.gds -rd out=$(PICTURE)
 
 # Checks of a placed database (detailed placement unless PLACED names another)
 PLACED ?= $(RESULTS)/3_place.odb
