@@ -188,3 +188,14 @@ of macros. Commit is the one whose files the run used.
      - 0 (router); sign-off DRC passes
      - r13's, with 9 hold buffers added
      - r14_fourth_eco_round.rst
+   * - r15
+     - 66e15a5, clean make signoff on 12 threads
+     - routed (same database as r10); stopped in round 1 of the ECO, whose
+       route failed twice on DRT-1231
+     - -4.2 (routed, ECO's extraction)
+     - 0.004
+     - -9.7 ps (routed, ECO's extraction)
+     - 0
+     - 0 (router)
+     - as r10
+     - r15_clean_rebuild.rst

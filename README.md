@@ -27,10 +27,15 @@ clock-pin slew is 56.5 ps at TT and the port-register spread 41.0 ps at
 SS. No item is pending.
 
 What is still open is that `make signoff` from a clean checkout has not
-been shown to rebuild this layout. Rounds 1 to 3 were made by earlier
-versions of `flow/eco.tcl`, so the committed ECO run from r10's routed
-database would give another database, which has not been signed off
-(four rounds take about five hours). r13 (`runs/r13_third_eco_round.rst`)
+been shown to rebuild a signed-off layout. Rounds 1 to 3 of r14 were made
+by earlier versions of `flow/eco.tcl`, so the committed ECO run from
+r10's routed database gives another database, which has not been signed
+off. Run r15 (`runs/r15_clean_rebuild.rst`), a clean `make signoff` of
+66e15a5 on the pinned 12 threads, repeated r10 byte for byte through
+`5_route.odb` (2 h 52 min, detailed routing 2 h 10 min and 41.7 GB), then
+stopped in the third attempt of the first ECO round: the detailed route
+of that round failed twice on DRT-1231, an hour each, on the scan-enable
+pins that r11 had met. r13 (`runs/r13_third_eco_round.rst`)
 had missed hold at FF by 2.4 ps because with SS and FF loaded together
 the flow's port budgets counted from a register 8.3 ps after the FF mean.
 The ECO now moves each budget to the judging corner's mean.
