@@ -193,7 +193,7 @@ of macros. Commit is the one whose files the run used.
      - routed (same database as r10); stopped in round 1 of the ECO, whose
        route failed twice on DRT-1231
      - -4.2 (routed, ECO's extraction)
-     - 0.004
+     - -0.004
      - -9.7 ps (routed, ECO's extraction)
      - 0
      - 0 (router)
