@@ -27,7 +27,7 @@ GLOBAL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/
 DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
-ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_supplies.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
+ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_access_pins.txt flow/eco_supplies.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
 VIEWS_INPUTS := flow/config.mk flow/views.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl constraints/func.sdc
 
@@ -84,6 +84,8 @@ ECO_SCRIPT ?= flow/eco.tcl
 # Each round extracts its input in a process of its own first (extract.tcl). Where the
 # detailed router stops for a pin without an access point (DRT-1231), the round runs again, at
 # most three times in all, with the failed attempts' logs, whose pins' nets it routes anew.
+# Pins that earlier runs met so are listed in flow/eco_access_pins.txt, and their nets are
+# routed anew from the first attempt.
 ECO_LOGS = $(WORK)/logs/asap7/rustaq_rc/base
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
 # eco_round input output stem clock_edits

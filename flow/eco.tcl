@@ -334,25 +334,54 @@ foreach inst [$block getInsts] {
 # in a later pass around its violations and could not reach the pin again. Their wires go too,
 # so that they are routed from new guides in the first pass (the Makefile runs the stage again
 # with the failed attempts' logs in ECO_ACCESS_LOGS).
+proc find_access_pin {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL"} { return NULL }
+    return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
 if {[info exists ::env(ECO_ACCESS_LOGS)]} {
     foreach log $::env(ECO_ACCESS_LOGS) {
         set stream [open $log]
         set text [read $stream]
         close $stream
         foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-            set slash [string last / $pin_name]
-            set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
-            if {$inst eq "NULL"} {
+            set iterm [find_access_pin $pin_name]
+            if {$iterm eq "NULL"} {
                 utl::error FLW 932 "$log names $pin_name, whose instance is not in the database"
             }
-            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
             set net [$iterm getNet]
             utl::report "Routed again for its pin access ($pin_name): [$net getName]"
             dict set changed_nets [$net getName] $net
         }
     }
+}
+# Pins that earlier runs' rounds met without an access point (flow/eco_access_pins.txt, each
+# with the run that met it). Their nets are routed anew from the first attempt, since each
+# attempt that meets one costs about an hour before the router stops. A pin whose register
+# is not in this database, or is on another net, is reported and left alone.
+set stream [open [file join [file dirname [info script]] eco_access_pins.txt]]
+set known_lines [split [read $stream] \n]
+close $stream
+foreach line $known_lines {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} continue
+    if {![regexp {^(\S+)\s+(\S+)$} $line -> stem pin_name]} {
+        utl::error FLW 937 "eco_access_pins.txt: unparsed line '$line'"
+    }
+    if {$stem ne $::env(ECO_STEM)} continue
+    set iterm [find_access_pin $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::report "Known access pin $pin_name: not in this database, left alone"
+        continue
+    }
+    set net [$iterm getNet]
+    utl::report "Routed again for a known access pin ($pin_name): [$net getName]"
+    dict set changed_nets [$net getName] $net
 }
 dict for {name net} $changed_nets {
     set wire [$net getWire]
