@@ -199,3 +199,15 @@ of macros. Commit is the one whose files the run used.
      - 0 (router)
      - as r10
      - r15_clean_rebuild.rst
+   * - r16
+     - d9aa1dd through routing, then 41af937's ECO; clean make signoff
+       on 12 threads
+     - routed (same database as r10 and r15, 5 h 21 min); stopped in
+       round 1 of the ECO as its detailed route began
+     - -4.2 (routed, ECO's extraction)
+     - -0.004
+     - -9.7 ps (routed, ECO's extraction)
+     - 0
+     - 0 (router)
+     - as r10
+     - r16_clean_rebuild.rst

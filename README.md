@@ -32,10 +32,19 @@ by earlier versions of `flow/eco.tcl`, so the committed ECO run from
 r10's routed database gives another database, which has not been signed
 off. Run r15 (`runs/r15_clean_rebuild.rst`), a clean `make signoff` of
 66e15a5 on the pinned 12 threads, repeated r10 byte for byte through
-`5_route.odb` (2 h 52 min, detailed routing 2 h 10 min and 41.7 GB), then
-stopped in the third attempt of the first ECO round: the detailed route
-of that round failed twice on DRT-1231, an hour each, on the scan-enable
-pins that r11 had met. r13 (`runs/r13_third_eco_round.rst`)
+`5_route.odb`, then stopped in the third attempt of the first ECO round:
+the detailed route of that round failed twice on DRT-1231, an hour each,
+on the scan-enable pins that r11 had met. Those pins are now listed in
+`flow/eco_access_pins.txt` (41af937), and round 1 routes their nets anew
+from its first attempt. Run r16 (`runs/r16_clean_rebuild.rst`), a second
+clean start of d9aa1dd with 41af937's ECO, again gave the same databases
+as r10 through `5_route.odb`, on a slower machine (5 h 21 min, detailed
+routing 3 h 58 min and 39.6 GB), and its first ECO round read the same
+figures as r15's and routed the three listed nets anew. It was stopped
+as that round's detailed route began, so whether the list spares the
+round its failed attempts is not yet shown, and the saved stages end at
+`5_route.odb`.
+r13 (`runs/r13_third_eco_round.rst`)
 had missed hold at FF by 2.4 ps because with SS and FF loaded together
 the flow's port budgets counted from a register 8.3 ps after the FF mean.
 The ECO now moves each budget to the judging corner's mean.
@@ -118,10 +127,14 @@ that pin, r10 ran to the clock tree on 8 threads and routed on 13, and
 r14's ECO rounds ran on 12. A whole `make signoff` takes about eight hours:
 40 minutes to the clock tree, about 2 h of detailed routing (1 h 55 min and
 42 GB on 13 threads in r10), up to four hours for the ECO (about an hour a
-round and up to 44 GB in r12 to r14, a round may run three times on
-DRT-1231, and one that changes nothing skips detailed routing), and 35
-minutes for the final report, the views and sign-off. Nothing else
-should share the machine with either detailed route.
+round and up to 44 GB in r12 to r14; a round may run three times on
+DRT-1231, though round 1 now routes anew the nets of the pins that r11
+and r15 met; and one that changes nothing skips detailed routing), and 35
+minutes for the final report, the views and sign-off. That is on the
+machine of r10 to r15; on r16's, which gave the same databases, every
+stage took 1.5 to 2.3 times as long (5 h 21 min to the routed database,
+detailed routing 3 h 58 min), so a whole run there takes twelve hours or
+more. Nothing else should share the machine with either detailed route.
 
 | Folder | Contents |
 |---|---|
