@@ -202,12 +202,13 @@ of macros. Commit is the one whose files the run used.
    * - r16
      - d9aa1dd through routing, then 41af937's ECO; clean make signoff
        on 12 threads
-     - routed (same database as r10 and r15, 5 h 21 min); stopped in
-       round 1 of the ECO as its detailed route began
-     - -4.2 (routed, ECO's extraction)
-     - -0.004
-     - -9.7 ps (routed, ECO's extraction)
+     - routed (same database as r10 and r15, 5 h 21 min), ECO rounds 1
+       and 2 routed clean (2 h 24 min and 2 h 10 min of detailed
+       routing); stopped in round 3
+     - +5.7 (after round 2, ECO's extraction)
+     - 0.0
+     - -3.0 ps (after round 2, ECO's extraction)
      - 0
      - 0 (router)
-     - as r10
+     - as r10 plus the ECO's buffers
      - r16_clean_rebuild.rst

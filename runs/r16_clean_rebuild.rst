@@ -1,5 +1,5 @@
-r16: clean make signoff from a fresh checkout, second start, stopped in ECO round 1
-===================================================================================
+r16: clean make signoff from a fresh checkout, second start, through ECO round 2
+==================================================================================
 
 r15's saved stages were gone, so the clean rebuild started again: a fresh
 clone of d9aa1dd with an empty ``build/``, ``make route`` on the pinned 12
@@ -89,23 +89,109 @@ listed pins anew:
 These are r15's figures, and the 540 nets are the set that r15's third
 attempt routed (r15's 537 edited nets and the three listed ones).
 
+The round was stopped at 05:59 as its detailed route began, to end the
+run before the landing checks. Its saved stages ended at ``5_route.odb``.
+
+Round 1 again, in the same clone
+--------------------------------
+
+The build cache outlived the stop, so ``make signoff
+SIGNOFF_ARGS=--record`` was started again in the same clone at 06:56 (by
+then at 05b3e93, which changes only README.md and runs/). The content
+stamps of every stage through routing matched, so it began at round 1,
+which read the same figures as above and routed the same 540 nets. This
+time the first attempt routed clean, and no pin met DRT-1231:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 2960
+     - 1772
+     - 1707
+     - 22
+     - 0
+   * - Time
+     - 46 min 3 s
+     - 44 min 51 s
+     - 17 min 14 s
+     - 19 min 4 s
+     - 17 min 13 s
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 23:27:57, elapsed time = 02:24:29, memory = 39918.45 (MB), peak = 43506.16 (MB)
+   After the ECO: setup 5.7 ps (TNS 0.0 ps), hold -13.1 ps
+
+In r11 and r15 the same three pins had stopped the route in its third
+pass, so the list in ``flow/eco_access_pins.txt`` spared this round two
+failed attempts of about an hour each on r15's machine. The round took
+2 h 44 min (06:56 to 09:40), most of it in detailed routing.
+
+Round 2
+-------
+
+Round 2 read its own extraction of round 1's database. With the port
+budgets at each corner's mean it found the clock-pin slew net and the
+hold misses of r12, the second round of r14's chain:
+
+.. code-block:: text
+
+   Routed: setup -7.2 ps (TNS -7.2 ps), hold -13.1 ps
+   Port budgets of clk from u_rate.u_stats_banks.u_stats_bank0.u_sram.write_data_q[12]$_DFFE_PP_/CLK: 722 moved, by +8.2 ps at FF and +20.0 ps at SS
+   Port budgets at each corner's mean: setup 5.7 ps (TNS 0.0 ps), hold -13.1 ps
+   Clock slew: 2 pins of clknet_1_1__leaf__080962_ on clknet_1_1__leaf__080962__slew_eco1 at (161.3, 117.9) um, farthest 1.8 um
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   Shift mode before repair: hold -0.8 ps
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   Repaired, extracted parasitics and unrouted new nets: setup 5.7 ps (TNS 0.0 ps), hold -0.8 ps
+   ECO: 30 nets to route again
+
+The -7.2 ps before the budgets move lies on a path through a port, since
+moving the budgets alone took the worst setup to +5.7 ps, as after
+round 1. In round 1 the worst path (-4.2 ps) did not change with the
+move. Hold stops at -0.8 ps on ``dec_taken`` within the repair's
+margin (RSZ-0064), as in round 1.
+
+Its detailed route read 846, 758, 757, 8 and 0 violations after its five
+passes (40 min 30 s, 43 min 6 s, 17 min 51 s, 20 min 18 s and 7 min 52 s;
+2 h 9 min 39 s in all, peak 44.1 GB), again a whole-die first pass for 30
+nets. ``5_5_eco.odb`` was written at 12:02:
+
+.. code-block:: text
+
+   After the ECO: setup 5.7 ps (TNS 0.0 ps), hold -3.0 ps
+
+r12 had read the same slew net and 4 hold buffers in its second round.
+
 State at the end of this record
 -------------------------------
 
-The round was stopped at 05:59 as its detailed route began, to end the
-run before the landing checks. The saved stages end at ``5_route.odb``:
-a ``make signoff`` in the same clone starts again at round 1. Since
+Round 3 began at 12:05 on round 2's database and routed 12 nets. Its
+detailed route was in its fourth pass (599, 578 and 580 violations after
+the first three) when this record was written at 13:56, and the run ends
+with the session. The saved stages now end at ``5_5_eco.odb``, so a
+``make signoff`` in the same clone starts again at round 3. Since
 ``5_route.odb`` is the same file as r15's, r15's picture of it
-(``r15_route.png``, by ``make database-picture``) stands for this run.
+(``r15_route.png``, by ``make database-picture``) stands for this run;
+no picture of the ECO databases was drawn.
 
 What was not done
 -----------------
 
-- The four ECO rounds, the final report, GDS, views, sign-off and the
-  project's own checks have not run on this build, so the signed-off
+- Rounds 3 and 4 of the ECO, the final report, GDS, views, sign-off and
+  the project's own checks have not run on this build, so the signed-off
   layout is still r14's, which the committed flow does not rebuild.
-- On this machine a whole ``make signoff`` would take about twelve hours or more: the
-  routed database alone took 5 h 21 min. Only a run whose saved stages
-  outlive a stop can finish it, one stage after another.
-- Whether the listed pins spare round 1 its DRT-1231 attempts is not yet
-  shown: that is decided only at the end of the round's detailed route.
+- Round 2 ended with hold at -3.0 ps on the ECO's own extraction, the
+  repair stopping within its margin on ``dec_taken``. Whether rounds 3
+  and 4 close it, as they did in r14's chain, is not shown.
+- On this machine a whole ``make signoff`` takes about fourteen hours:
+  5 h 21 min to the routed database, then about 2 h 10 min to 2 h 45 min
+  a round, most of it detailed routing whose first pass covers the
+  whole die. Only a build cache that outlives a stop can finish it.

@@ -39,11 +39,12 @@ on the scan-enable pins that r11 had met. Those pins are now listed in
 from its first attempt. Run r16 (`runs/r16_clean_rebuild.rst`), a second
 clean start of d9aa1dd with 41af937's ECO, again gave the same databases
 as r10 through `5_route.odb`, on a slower machine (5 h 21 min, detailed
-routing 3 h 58 min and 39.6 GB), and its first ECO round read the same
-figures as r15's and routed the three listed nets anew. It was stopped
-as that round's detailed route began, so whether the list spares the
-round its failed attempts is not yet shown, and the saved stages end at
-`5_route.odb`.
+routing 3 h 58 min and 39.6 GB). Its build cache outlived a stop, and
+`make signoff` in the same clone went on at 05b3e93: round 1 routed its
+540 nets clean in its first attempt, with no DRT-1231, and round 2 ended
+at setup +5.7 ps and hold -3.0 ps on the ECO's extraction. It was
+stopped in round 3, so the saved stages end at `5_5_eco.odb`, and
+rounds 3 and 4, GDS and sign-off of the rebuild have not run.
 r13 (`runs/r13_third_eco_round.rst`)
 had missed hold at FF by 2.4 ps because with SS and FF loaded together
 the flow's port budgets counted from a register 8.3 ps after the FF mean.
@@ -133,8 +134,8 @@ and r15 met; and one that changes nothing skips detailed routing), and 35
 minutes for the final report, the views and sign-off. That is on the
 machine of r10 to r15; on r16's, which gave the same databases, every
 stage took 1.5 to 2.3 times as long (5 h 21 min to the routed database,
-detailed routing 3 h 58 min), so a whole run there takes twelve hours or
-more. Nothing else should share the machine with either detailed route.
+detailed routing 3 h 58 min, then 2 h 44 min for ECO round 1 and about
+2 h 20 min for round 2), so a whole run there takes about fourteen hours. Nothing else should share the machine with either detailed route.
 
 | Folder | Contents |
 |---|---|
