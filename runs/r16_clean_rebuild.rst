@@ -1,4 +1,4 @@
-r16: clean make signoff from a fresh checkout, second start, through ECO round 2
+r16: clean make signoff from a fresh checkout, second start, through ECO round 3
 ==================================================================================
 
 r15's saved stages were gone, so the clean rebuild started again: a fresh
@@ -170,27 +170,118 @@ nets. ``5_5_eco.odb`` was written at 12:02:
 
 r12 had read the same slew net and 4 hold buffers in its second round.
 
+Round 3
+-------
+
+Round 2's run was stopped at 13:56 in round 3's detailed route. The build
+cache outlived that stop too, so ``make signoff SIGNOFF_ARGS=--record``
+was started again in the same clone at 14:19 (by then at 9d30abc, which
+changes only README.md and runs/). It began at round 3, as the content
+stamps of every earlier stage matched, and read the same figures as the
+stopped start:
+
+.. code-block:: text
+
+   Routed: setup -7.5 ps (TNS -7.5 ps), hold -3.0 ps
+   Port budgets of clk from u_rate.u_stats_banks.u_stats_bank0.u_sram.write_data_q[12]$_DFFE_PP_/CLK: 722 moved, by +8.3 ps at FF and +20.2 ps at SS
+   Port budgets of ring_clk from u_ring.u_config_sender.snapshot[111]$_DFFE_PP_/CLK: 196 moved, by +2.6 ps at FF and +2.6 ps at SS
+   Port budgets at each corner's mean: setup 5.7 ps (TNS 0.0 ps), hold -3.0 ps
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   Shift mode before repair: hold -0.7 ps
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Shift mode after repair: hold -0.7 ps
+   Repaired, extracted parasitics and unrouted new nets: setup 5.7 ps (TNS 0.0 ps), hold -0.7 ps
+   ECO: 12 nets to route again
+
+Its detailed route, for 12 nets, again covered the whole die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 599
+     - 578
+     - 580
+     - 8
+     - 0
+   * - Time
+     - 47 min 47 s
+     - 52 min 57 s
+     - 22 min 35 s
+     - 21 min 55 s
+     - 7 min 1 s
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 25:42:45, elapsed time = 02:32:19, memory = 40616.08 (MB), peak = 44113.36 (MB)
+   After the ECO: setup 5.6 ps (TNS 0.0 ps), hold -1.2 ps
+
+The first pass's 599 violations were 205 metal-spacing ones on M1, 368 on
+M2, 15 shorts and a few end-of-line and cut-spacing ones, for 12 changed
+nets; as in the earlier rounds, where they come from is not known.
+``5_6_eco.odb`` was written at 17:09, and the round ended at 17:20, 3 h
+1 min after the start.
+
+Round 4
+-------
+
+Round 4, the last, makes no clock edit. On round 3's database it read:
+
+.. code-block:: text
+
+   Routed: setup -7.1 ps (TNS -7.1 ps), hold 4.9 ps
+   Port budgets of clk from u_rate.u_stats_banks.u_stats_bank0.u_sram.write_data_q[12]$_DFFE_PP_/CLK: 722 moved, by +8.2 ps at FF and +20.1 ps at SS
+   Port budgets of ring_clk from u_ring.u_config_sender.snapshot[111]$_DFFE_PP_/CLK: 196 moved, by +2.6 ps at FF and +2.6 ps at SS
+   Port budgets at each corner's mean: setup 5.6 ps (TNS 0.0 ps), hold -1.1 ps
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   Shift mode before repair: hold -1.1 ps
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   Shift mode after repair: hold -1.1 ps
+   Repaired, extracted parasitics and unrouted new nets: setup 5.6 ps (TNS 0.0 ps), hold -1.1 ps
+   ECO: 3 nets to route again
+
+In rounds 3 and 4 the hold repair's worst endpoint is
+``u_output.dec_taken$_SDFF_PN0_/D`` (-0.746 ps in round 3, -1.081 ps in
+round 4), the input path from ``dec_ready`` that r14's sign-off passed
+with +0.3 ps while its ECO read -0.3 ps. The repair leaves it, within
+its margin, in both rounds. With the budgets moved, hold before the
+repair read -3.0 ps in round 3 and -1.1 ps in round 4.
+
 State at the end of this record
 -------------------------------
 
-Round 3 began at 12:05 on round 2's database and routed 12 nets. Its
-detailed route was in its fourth pass (599, 578 and 580 violations after
-the first three) when this record was written at 13:56, and the run ends
-with the session. The saved stages now end at ``5_5_eco.odb``, so a
-``make signoff`` in the same clone starts again at round 3. Since
+Round 4's detailed route of its 3 nets began at 17:21 and was running
+when this record was written. The saved stages end at ``5_6_eco.odb``,
+so a ``make signoff`` in the same clone starts again at round 4. Since
 ``5_route.odb`` is the same file as r15's, r15's picture of it
 (``r15_route.png``, by ``make database-picture``) stands for this run;
 no picture of the ECO databases was drawn.
 
+
 What was not done
 -----------------
 
-- Rounds 3 and 4 of the ECO, the final report, GDS, views, sign-off and
-  the project's own checks have not run on this build, so the signed-off
-  layout is still r14's, which the committed flow does not rebuild.
-- Round 2 ended with hold at -3.0 ps on the ECO's own extraction, the
-  repair stopping within its margin on ``dec_taken``. Whether rounds 3
-  and 4 close it, as they did in r14's chain, is not shown.
+- Round 4's detailed route, the final report, GDS, views, sign-off and
+  the project's own checks have not run to the end on this build, so the
+  signed-off layout is still r14's, which the committed flow does not
+  rebuild.
+- Round 3 ended with hold at -1.2 ps on the ECO's own extraction, and
+  round 4's repair stopped at -1.1 ps on ``dec_taken`` within its
+  margin. In r14 the same path read -0.3 ps in the ECO and +0.3 ps in
+  sign-off; whether this build's layout passes sign-off on it is not
+  shown.
 - On this machine a whole ``make signoff`` takes about fourteen hours:
   5 h 21 min to the routed database, then about 2 h 10 min to 2 h 45 min
   a round, most of it detailed routing whose first pass covers the
