@@ -203,11 +203,11 @@ of macros. Commit is the one whose files the run used.
      - d9aa1dd through routing, then 41af937's ECO; clean make signoff
        on 12 threads
      - routed (same database as r10 and r15, 5 h 21 min), ECO rounds 1
-       to 3 routed clean (2 h 24 min, 2 h 10 min and 2 h 32 min of
-       detailed routing); round 4 routing when recorded
-     - +5.6 (after round 3, ECO's extraction)
+       to 4 routed clean (2 h 24 min, 2 h 10 min, 2 h 32 min and 2 h 18
+       min of detailed routing); final stage running when recorded
+     - +5.5 (after round 4, ECO's extraction)
      - 0.0
-     - -1.2 ps (after round 3, ECO's extraction)
+     - -0.5 ps (after round 4, ECO's extraction)
      - 0
      - 0 (router)
      - as r10 plus the ECO's buffers

@@ -1,4 +1,4 @@
-r16: clean make signoff from a fresh checkout, second start, through ECO round 3
+r16: clean make signoff from a fresh checkout, second start, through ECO round 4
 ==================================================================================
 
 r15's saved stages were gone, so the clean rebuild started again: a fresh
@@ -259,29 +259,62 @@ with +0.3 ps while its ECO read -0.3 ps. The repair leaves it, within
 its margin, in both rounds. With the budgets moved, hold before the
 repair read -3.0 ps in round 3 and -1.1 ps in round 4.
 
+Its detailed route, for 3 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 463
+     - 463
+     - 463
+     - 3
+     - 0
+   * - Time
+     - 47 min 12 s
+     - 44 min 49 s
+     - 19 min 14 s
+     - 22 min 51 s
+     - 3 min 33 s
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 23:14:41, elapsed time = 02:17:41, memory = 40783.09 (MB), peak = 43940.35 (MB)
+   After the ECO: setup 5.5 ps (TNS 0.0 ps), hold -0.5 ps
+
+``6_1_fill.odb`` was written at 19:50 and the round ended at 19:54, 2 h
+34 min after round 3's end. r14's fourth round had read setup +5.5 ps
+and hold -0.3 ps on the same extraction, and +5.5 ps and +0.3 ps in
+sign-off.
+
 State at the end of this record
 -------------------------------
 
-Round 4's detailed route of its 3 nets began at 17:21 and was running
-when this record was written. The saved stages end at ``5_6_eco.odb``,
-so a ``make signoff`` in the same clone starts again at round 4. Since
-``5_route.odb`` is the same file as r15's, r15's picture of it
-(``r15_route.png``, by ``make database-picture``) stands for this run;
-no picture of the ECO databases was drawn.
-
+The final stage (``6_final.odb``, ``6_final.spef`` and ``6_final.v``
+written at 19:54 to 19:56) was running its report and GDS when this
+record was written at 20:00, and the run ends with the session. A
+``make signoff`` in the same clone starts again at the final stage,
+since ``6_1_fill.odb`` is saved. Since ``5_route.odb`` is the same file
+as r15's, r15's picture of it (``r15_route.png``, by ``make
+database-picture``) stands for this run; no picture of the ECO databases
+was drawn.
 
 What was not done
 -----------------
 
-- Round 4's detailed route, the final report, GDS, views, sign-off and
-  the project's own checks have not run to the end on this build, so the
-  signed-off layout is still r14's, which the committed flow does not
-  rebuild.
-- Round 3 ended with hold at -1.2 ps on the ECO's own extraction, and
-  round 4's repair stopped at -1.1 ps on ``dec_taken`` within its
-  margin. In r14 the same path read -0.3 ps in the ECO and +0.3 ps in
-  sign-off; whether this build's layout passes sign-off on it is not
-  shown.
+- The final report, GDS, views, sign-off and the project's own checks
+  have not run to the end on this build, so the signed-off layout is
+  still r14's, which the committed flow does not rebuild.
+- Round 4 ended with hold at -0.5 ps on the ECO's own extraction, its
+  repair having stopped at -1.1 ps on ``dec_taken`` within its margin.
+  In r14 the same path read -0.3 ps in the ECO and +0.3 ps in sign-off;
+  whether this build's layout passes sign-off on it is not shown.
 - On this machine a whole ``make signoff`` takes about fourteen hours:
   5 h 21 min to the routed database, then about 2 h 10 min to 2 h 45 min
   a round, most of it detailed routing whose first pass covers the

@@ -45,9 +45,11 @@ routing 3 h 58 min and 39.6 GB). Its build cache outlived a stop, and
 at setup +5.7 ps and hold -3.0 ps on the ECO's extraction. After
 another stop it went on at 9d30abc from round 3, which ended at setup
 +5.6 ps and hold -1.2 ps (2 h 32 min of detailed routing for 12 nets).
-Round 4's repair stopped at -1.1 ps on `dec_taken` within its margin
-and routes 3 nets; its route, GDS and sign-off of the rebuild have not
-run to the end, so the saved stages end at `5_6_eco.odb`.
+Round 4, whose repair stopped at -1.1 ps on `dec_taken` within its
+margin, routed 3 nets clean (2 h 18 min) and ended at setup +5.5 ps and
+hold -0.5 ps, where r14's fourth round had read +5.5 ps and -0.3 ps. The
+final report, GDS and sign-off of the rebuild have not run to the end,
+so the saved stages end at `6_1_fill.odb`.
 r13 (`runs/r13_third_eco_round.rst`)
 had missed hold at FF by 2.4 ps because with SS and FF loaded together
 the flow's port budgets counted from a register 8.3 ps after the FF mean.
@@ -138,8 +140,8 @@ minutes for the final report, the views and sign-off. That is on the
 machine of r10 to r15; on r16's, which gave the same databases, every
 stage took 1.5 to 2.3 times as long (5 h 21 min to the routed database,
 detailed routing 3 h 58 min, then 2 h 44 min for ECO round 1 and about
-2 h 20 min for round 2 and 3 h 1 min for round 3), so a whole run
-there takes about fifteen hours. Nothing else should share the machine with either detailed route.
+2 h 20 min for round 2, 3 h 1 min for round 3 and 2 h 34 min for
+round 4), so a whole run there takes about sixteen hours. Nothing else should share the machine with either detailed route.
 
 | Folder | Contents |
 |---|---|
