@@ -28,6 +28,7 @@ DETAIL_PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/detail_place.tcl
 CTS_INPUTS := flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl constraints/func.sdc
 ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
 ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_access_pins.txt flow/eco_supplies.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
+ECO_PORT_SLEW_INPUTS := flow/config.mk flow/setup.tcl flow/eco_port_slew.tcl flow/eco_steps.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
 VIEWS_INPUTS := flow/config.mk flow/views.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl constraints/func.sdc
 
@@ -44,6 +45,7 @@ $(eval $(call stage_stamp,detail_place,$(DETAIL_PLACE_INPUTS)))
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
 $(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
+$(eval $(call stage_stamp,eco_port_slew,$(ECO_PORT_SLEW_INPUTS)))
 $(eval $(call stage_stamp,final,$(FINAL_INPUTS)))
 $(eval $(call stage_stamp,views,$(VIEWS_INPUTS)))
 
@@ -73,11 +75,12 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, written where ORFS's fill step would put its database.
-# It runs in four rounds (flow/eco.tcl), each on the routed result of the one before:
-# 5_route.odb into 5_4_eco.odb, then 5_5_eco.odb, 5_6_eco.odb and 6_1_fill.odb. Each round
-# judges the earlier rounds' clock and hold buffers on their routed wires. The first two also
-# put register clock pins over the slew bar onto buffers of their own, the last two make no
-# clock edit, so that the hold repair sees every clock wire routed. A round that changes
+# It runs in four rounds of flow/eco.tcl, each on the routed result of the one before:
+# 5_route.odb into 5_4_eco.odb, then 5_5_eco.odb, 5_6_eco.odb and 5_7_eco.odb, and a fifth
+# round of its own (below) into 6_1_fill.odb. Each round
+# judges the earlier rounds' clock and hold buffers on their routed wires. Rounds 1 and 2
+# also put register clock pins over the slew bar onto buffers of their own, rounds 3 and 4
+# make no clock edit, so that the hold repair sees every clock wire routed. A round that changes
 # nothing skips detailed routing. ECO_SCRIPT=flow/eco_supplies.tcl
 # only connects the fillers' supplies of 5_route.odb (run r09).
 ECO_SCRIPT ?= flow/eco.tcl
@@ -113,8 +116,18 @@ $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_eco.odb
 	$(call eco_round,5_5_eco.odb,5_6_eco.odb,5_6_eco,0)
 
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_6_eco.odb
-	$(call eco_round,5_6_eco.odb,6_1_fill.odb,5_7_eco,0)
+$(RESULTS)/5_7_eco.odb: $(RESULTS)/5_6_eco.odb
+	$(call eco_round,5_6_eco.odb,5_7_eco.odb,5_7_eco,0)
+
+# Round 5 (flow/eco_port_slew.tcl) puts port registers whose clock pins are over the slew
+# bar, which flow/eco.tcl leaves out, onto buffers of their own, repairs hold and routes again.
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_7_eco.odb $(STAMPS)/eco_port_slew.sum
+	rm -f $@
+	$(EXTRACT) RUN_LOG_NAME_STEM=5_8_eco_extract \
+		EXTRACT_DATABASE=$(abspath $(RESULTS)/5_7_eco.odb) EXTRACT_SPEF=$(abspath $(RESULTS)/5_8_eco_before.spef)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_port_slew.tcl) RUN_LOG_NAME_STEM=5_8_eco \
+		ECO_INPUT=5_7_eco.odb ECO_OUTPUT=6_1_fill.odb ECO_STEM=5_8_eco
+	test -f $@
 else
 $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	rm -f $@

@@ -1,0 +1,176 @@
+# Steps of an ECO round on the routed database, as procedures for rounds after the four of
+# flow/eco.tcl (flow/eco_port_slew.tcl)
+# Each is the step of flow/eco.tcl with the same name in its comments, written as a procedure.
+# flow/eco.tcl keeps its own inline copies: a change to it reruns all four of its rounds
+# (about nine hours of detailed routing on the pinned twelve threads), so it is to source this
+# file when it next changes for another reason.
+
+proc eco_require_env {names} {
+    foreach name $names {
+        if {![info exists ::env($name)]} { utl::error FLW 933 "$name is not set" }
+    }
+}
+
+# A buffer added by the ECO takes a free name, since the tree stage and the earlier rounds
+# used the names that the balance procedures give.
+proc insert_free_buffer {net loads cell name x y} {
+    set block [ord::get_db_block]
+    set free_name $name
+    set index 0
+    while {[$block findInst $free_name] ne "NULL" || [$block findNet $free_name] ne "NULL"} {
+        set free_name ${name}_eco$index
+        incr index
+    }
+    return [insert_buffer_at $net $loads $cell $free_name $x $y]
+}
+
+# Extracted parasitics at both corners (one set of rules for ASAP7, so one SPEF serves both)
+proc read_extracted {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slack {min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+proc report_eco_slack {when} {
+    utl::report [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $when [slack max] \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [slack min]]
+}
+
+# Port budgets at each corner's mean: each budget of the SDC that counts from the clock's
+# reference register moves by that register's offset from the mean at the judging corner
+# (minimum delays at FF, maximum ones at SS), as sign-off counts them. Returns, for each
+# clock, the reference pin and its FF offset.
+proc move_port_budgets {budgets_sdc} {
+    write_sdc $budgets_sdc
+    set stream [open $budgets_sdc]
+    set budget_lines [split [read $stream] \n]
+    close $stream
+    set references {}
+    foreach clock {clk ring_clk} {
+        set keys [array names ::clock_arrival::chosen $clock,*]
+        if {[llength $keys] != 1} {
+            utl::error FLW 935 "$clock has [llength $keys] reference registers in this session, one expected"
+        }
+        set pin $::clock_arrival::chosen([lindex $keys 0])
+        set offsets {}
+        foreach {side corner} {min fast max slow} {
+            dict set offsets $side [expr {[clock_pin_arrival $pin $clock $corner] - [mean_clock_arrival $clock $corner]}]
+        }
+        dict set references $clock [list $pin [dict get $offsets min]]
+        set pin_name [get_full_name $pin]
+        set moved 0
+        foreach line $budget_lines {
+            if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+                $line -> kind value line_clock side line_pin port]} continue
+            if {$line_clock ne $clock || $line_pin ne $pin_name} continue
+            set offset [dict get $offsets $side]
+            set value [expr {$kind eq "input" ? $value - $offset : $value + $offset}]
+            set_${kind}_delay -clock $clock -reference_pin $pin -$side $value [get_ports $port]
+            incr moved
+        }
+        if {$moved == 0} { utl::error FLW 936 "no port budget of $clock counts from $pin_name" }
+        utl::report [format "Port budgets of %s from %s: %d moved, by %+.1f ps at FF and %+.1f ps at SS" \
+            $clock $pin_name $moved [dict get $offsets min] [dict get $offsets max]]
+    }
+    return $references
+}
+
+# Place, cell and pin nets of an instance, so that moves, resizes, pin swaps and moved clock
+# pins all count as changes
+proc instance_state {inst} {
+    set nets [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        expr {$net eq "NULL" ? "" : [$net getName]}
+    }]
+    return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
+proc design_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [instance_state $inst]
+    }
+    return $state
+}
+
+# A repair that can't be legalized stops the stage. Cells that the ECO left alone are locked
+# meanwhile, so that only new and resized cells move and the wires of their neighbours stay.
+proc legalize_changed {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    if {[catch {detailed_placement} message]} {
+        utl::error FLW 931 "ECO cells could not be legalized: $message"
+    }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+}
+
+# Nets of every new, moved, resized or reconnected cell, and every net that such a cell left
+proc changed_nets {before} {
+    set block [ord::get_db_block]
+    set changed {}
+    dict for {name state} $before {
+        if {[$block findInst $name] ne "NULL"} continue
+        foreach net_name [lindex $state 2] {
+            set net [$block findNet $net_name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed $net_name $net }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [instance_state $inst]
+        if {[dict exists $before $name]} {
+            set old_state [dict get $before $name]
+            if {$old_state eq $state} continue
+            foreach net_name [lindex $old_state 2] {
+                set net [$block findNet $net_name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed $net_name $net }
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+        }
+    }
+    return $changed
+}
+
+# The changed nets' wires go, the incremental global route gives them guides, and they are
+# routed again; then fill and supplies, the database, and the figures on a new extraction.
+# ECO_DRY_RUN=1 stops before detailed routing, with no database written.
+proc route_changed_and_write {changed} {
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    utl::report "ECO: [dict size $changed] nets to route again"
+    global_route -end_incremental
+    if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+        utl::report "Dry run: stopped before detailed routing, no database written"
+        exit
+    }
+    if {[dict size $changed] > 0} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -verbose 1
+    } else {
+        utl::report "ECO: nothing changed, detailed routing left out"
+    }
+    filler_placement $::env(FILL_CELLS)
+    connect_supplies
+    rename_clashing_nets
+    write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+    set_cut_resistance
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$::env(ECO_STEM)_after.spef
+    read_extracted $::env(RESULTS_DIR)/$::env(ECO_STEM)_after.spef
+    report_eco_slack "After the ECO"
+}
