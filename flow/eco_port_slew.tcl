@@ -112,8 +112,8 @@ dict for {name iterms} $over {
     set worst 0.0
     dict for {inst_name arrivals} $routed {
         set clock [dict get $clock_of $inst_name]
-        foreach corner {slow fast} before $arrivals bound $buffer_bound {
-            set worst [expr {max($worst, abs($before + $bound - [mean_clock_arrival $clock $corner]))}]
+        foreach corner {slow fast} routed_arrival $arrivals bound $buffer_bound {
+            set worst [expr {max($worst, abs($routed_arrival + $bound - [mean_clock_arrival $clock $corner]))}]
         }
     }
     if {$worst > $deviation_limit} {
@@ -139,13 +139,13 @@ dict for {name iterms} $over {
         set clock [dict get $clock_of $inst_name]
         set pin [sta::find_pin "$inst_name/CLK"]
         set read [pin_arrivals $pin $clock]
-        foreach corner {slow fast} before [dict get $routed $inst_name] delay $delays now $read {
-            set expected [expr {$before + $delay}]
+        foreach corner {slow fast} routed_arrival [dict get $routed $inst_name] delay $delays now $read {
+            set expected [expr {$routed_arrival + $delay}]
             set deviation [expr {$expected - [mean_clock_arrival $clock $corner]}]
             set worst [expr {max($worst, abs($deviation))}]
             dict set judged $inst_name $corner [expr {max(0.0, $expected - $now)}]
             utl::report [format "Port register %s/CLK at %s: %+.1f ps from the mean of %s (%.1f ps routed before, %.1f ps read now)" \
-                $inst_name $corner $deviation $clock $before $now]
+                $inst_name $corner $deviation $clock $routed_arrival $now]
         }
     }
     if {$worst > $deviation_limit} {
