@@ -201,14 +201,15 @@ of macros. Commit is the one whose files the run used.
      - r15_clean_rebuild.rst
    * - r16
      - d9aa1dd through routing, then 41af937's ECO; clean make signoff
-       on 12 threads
+       on 12 threads; round 5 of 5632efb
      - routed (same database as r10 and r15, 5 h 21 min), ECO rounds 1
-       to 4 routed clean (2 h 24 min, 2 h 10 min, 2 h 32 min and 2 h 18
-       min of detailed routing); final stage running when recorded
-     - +5.5 (after round 4, ECO's extraction)
+       to 4 routed clean, then final, views and sign-off (a825939):
+       SIGNOFF FAIL on clock-pin slew (75.6 ps at TT on six port
+       registers); ECO round 5 running when recorded
+     - +5.5 (sign-off after round 4)
      - 0.0
-     - -0.5 ps (after round 4, ECO's extraction)
+     - +0.1 ps at FF (sign-off after round 4)
      - 0
-     - 0 (router)
-     - as r10 plus the ECO's buffers
+     - 0 (sign-off)
+     - 15,013.5 (sign-off after round 4)
      - r16_clean_rebuild.rst

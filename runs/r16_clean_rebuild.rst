@@ -1,5 +1,5 @@
-r16: clean make signoff from a fresh checkout, second start, through ECO round 4
-==================================================================================
+r16: clean make signoff from a fresh checkout, second start, through sign-off and ECO round 5
+=============================================================================================
 
 r15's saved stages were gone, so the clean rebuild started again: a fresh
 clone of d9aa1dd with an empty ``build/``, ``make route`` on the pinned 12
@@ -293,29 +293,105 @@ Its detailed route, for 3 nets:
 and hold -0.3 ps on the same extraction, and +5.5 ps and +0.3 ps in
 sign-off.
 
-State at the end of this record
+Final stage, views and sign-off
 -------------------------------
 
-The final stage (``6_final.odb``, ``6_final.spef`` and ``6_final.v``
-written at 19:54 to 19:56) was running its report and GDS when this
-record was written at 20:00, and the run ends with the session. A
-``make signoff`` in the same clone starts again at the final stage,
-since ``6_1_fill.odb`` is saved. Since ``5_route.odb`` is the same file
-as r15's, r15's picture of it (``r15_route.png``, by ``make
-database-picture``) stands for this run; no picture of the ECO databases
-was drawn.
+The cache outlived the stop again, and ``make signoff
+SIGNOFF_ARGS=--record`` in the same clone, pulled to a825939 (records
+only since 9d30abc), started at 20:33 from the saved ``6_1_fill.odb``.
+The final stage wrote ``6_final.odb`` at 20:34 and the GDS at 20:52, the
+views were written by 21:00, sign-off ran from 21:00 to 21:34 (2041 s)
+and the project's own checks to 21:57; ``make`` ended with status 2.
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1693 s
+           fail slew/func/TT: 75.599 ps (at most 60), u_reset.main_stages[1]$_DFF_PN0_/CLK; 6 of 17017 pins over
+           fail slew/shift/TT: 75.599 ps (at most 60), u_reset.main_stages[1]$_DFF_PN0_/CLK; 6 of 17017 pins over
+   SIGNOFF FAIL rustaq_rc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, with figures within a few tenths of a ps of
+r14's: setup +5.5 ps at SS (``u_levels.group_position[4]`` to
+``u_levels.g_lane[0].u_lane.level[3]``), hold +0.1 ps at FF in both
+modes (``dec_ready`` to ``u_output.dec_taken``, +0.3 ps in r14), port
+spread 32.8 ps at SS, IR drop 1.10 % on VDD and 1.09 % on VSS, 85.62 mW,
+0 DRC violations, LVS, equivalence and gate-level simulation clean.
+Standard-cell area is 15,013.5 um2 (r14: 15,014.7). The own checks
+passed: floorplan, scan, spare and threshold checks (79 of 79), SCAN
+SHIFT (16 chains, 17004 flip-flops), XCHECK, and IDLE POWER (ratio
+0.0946).
+
+.. image:: r16_round4_final.png
+   :alt: Layout of r16 after ECO round 4, from its GDS (scripts/layout_picture.py)
+
+The six pins over the bar are port registers:
+
+.. code-block:: text
+
+   pin                                 slew TT   slew SS   clock at SS against the mean
+   u_reset.main_stages[1]$_DFF_PN0_    75.6 ps   80.5 ps   -2.6 ps
+   u_output.wb_valid$_SDFFE_PN0P_      75.1 ps   83.5 ps   +3.5 ps
+   u_output.wb_read[0..3]$_SDFFE_PN0P_ 74.4-75.1 83.2-83.6 +3.2 to +3.5 ps
+
+``u_reset.main_stages[1]`` is alone on ``clknet_2_1_0_clk_regs``, a
+level-2 net of the ``clk`` tree, 120 um (Manhattan) from its BUFx12 at
+(65, 76) um; the five ``u_output`` registers hang on the level-2 net
+``clknet_2_3_0_clk_regs``. The clock tree stage puts port registers on
+upper tree nets to bring them to the mean arrival (``flow/clock_balance.tcl``),
+and since run r12 the slew repair of ``flow/eco.tcl`` leaves port
+registers out, because a slew buffer in front of one had put it 74 ps
+late at SS. Its rounds 1 and 2 here read 75.8 and 64.4 ps on the
+other registers, and after the edits "worst 83.4 ps", which was these
+port registers. r14's layout passed at 56.5 ps because its first round,
+made by r11's version of the ECO, had buffered port registers too, and
+r12's version moved back only those more than 45 ps from the mean. So
+the committed flow does not give r14's layout, and the layout it gives
+misses the slew bar on six pins.
+
+Round 5
+-------
+
+``flow/eco_port_slew.tcl`` (9da57a6) adds a fifth round to ``make eco``:
+round 4 now writes ``5_7_eco.odb`` and round 5 writes ``6_1_fill.odb``.
+Each port register whose clock pin reads over 62 ps at SS goes, with the
+others over it on the same net, onto a BUFx8 halfway between the net's
+driver and its pins, so that each half of the wire has a quarter of its
+RC. A net is left as it is if, with the buffer's delay at its bound (35
+ps at SS, 18 ps at FF), a register could sit more than 40 ps from the
+mean; that keeps ``u_hasher.ready`` and ``u_hasher.port_valid`` (66.0
+and 69.9 ps at SS, under 60 ps at TT in the sign-off above) as they are.
+A trial of an earlier draft on this database, with the buffers at the
+pins, read the buffers at 28.5 to 33.2 ps at SS and would have put the
+``u_output`` registers 36.7 ps after the mean, which is why the buffer
+goes halfway. Hold is repaired at FF in both modes with each moved
+register's hold uncertainty raised by what the timer reads early on its
+unrouted nets.
+
+Since the round's name for round 4's database changed, ``5_7_eco.odb``
+in this clone was copied by hand from round 4's ``6_1_fill.odb`` (same
+bytes, its time kept), so that ``make`` did not route round 4 again. The
+clone was given 9da57a6's ``Makefile`` and ``flow/`` files and ``make
+signoff SIGNOFF_ARGS=--record`` started again at 22:23 with round 5. That
+start stopped after legalization at 22:38 ("missing value to go with
+key"): the script's arrival loops used ``before`` as their variable and
+overwrote the instance states that legalization and the changed-net list
+compare against. With that fixed (5632efb) the round started again at
+22:48.
 
 What was not done
 -----------------
 
-- The final report, GDS, views, sign-off and the project's own checks
-  have not run to the end on this build, so the signed-off layout is
-  still r14's, which the committed flow does not rebuild.
-- Round 4 ended with hold at -0.5 ps on the ECO's own extraction, its
-  repair having stopped at -1.1 ps on ``dec_taken`` within its margin.
-  In r14 the same path read -0.3 ps in the ECO and +0.3 ps in sign-off;
-  whether this build's layout passes sign-off on it is not shown.
-- On this machine a whole ``make signoff`` takes about fourteen hours:
+- Round 5's result, and the final stage, sign-off and own checks on its
+  layout, are not in this record yet; the run was still in round 5's
+  detailed routing when this was written.
+- The sign-off above failed, so the signed-off layout is still r14's,
+  which the committed flow does not rebuild.
+- Hold at FF on ``dec_ready`` to ``u_output.dec_taken`` passed with
+  +0.1 ps; in every round the hold repair stops on that path within its
+  margin (RSZ-0064), so its last fraction of a ps rests on the route.
+- ``5_7_eco.odb`` was copied by hand, as said above; every other file of
+  the build was written by ``make`` in this clone.
+- On this machine a whole ``make signoff`` takes about sixteen hours:
   5 h 21 min to the routed database, then about 2 h 10 min to 2 h 45 min
   a round, most of it detailed routing whose first pass covers the
   whole die. Only a build cache that outlives a stop can finish it.

@@ -29,27 +29,27 @@ SS. No item is pending.
 What is still open is that `make signoff` from a clean checkout has not
 been shown to rebuild a signed-off layout. Rounds 1 to 3 of r14 were made
 by earlier versions of `flow/eco.tcl`, so the committed ECO run from
-r10's routed database gives another database, which has not been signed
-off. Run r15 (`runs/r15_clean_rebuild.rst`), a clean `make signoff` of
-66e15a5 on the pinned 12 threads, repeated r10 byte for byte through
-`5_route.odb`, then stopped in the third attempt of the first ECO round:
-the detailed route of that round failed twice on DRT-1231, an hour each,
-on the scan-enable pins that r11 had met. Those pins are now listed in
-`flow/eco_access_pins.txt` (41af937), and round 1 routes their nets anew
-from its first attempt. Run r16 (`runs/r16_clean_rebuild.rst`), a second
-clean start of d9aa1dd with 41af937's ECO, again gave the same databases
-as r10 through `5_route.odb`, on a slower machine (5 h 21 min, detailed
-routing 3 h 58 min and 39.6 GB). Its build cache outlived a stop, and
-`make signoff` in the same clone went on at 05b3e93: round 1 routed its
-540 nets clean in its first attempt, with no DRT-1231, and round 2 ended
-at setup +5.7 ps and hold -3.0 ps on the ECO's extraction. After
-another stop it went on at 9d30abc from round 3, which ended at setup
-+5.6 ps and hold -1.2 ps (2 h 32 min of detailed routing for 12 nets).
-Round 4, whose repair stopped at -1.1 ps on `dec_taken` within its
-margin, routed 3 nets clean (2 h 18 min) and ended at setup +5.5 ps and
-hold -0.5 ps, where r14's fourth round had read +5.5 ps and -0.3 ps. The
-final report, GDS and sign-off of the rebuild have not run to the end,
-so the saved stages end at `6_1_fill.odb`.
+r10's routed database gives another layout. Run r15
+(`runs/r15_clean_rebuild.rst`) stopped in the first ECO round on
+DRT-1231; those pins are now listed in `flow/eco_access_pins.txt`
+(41af937). Run r16 (`runs/r16_clean_rebuild.rst`), a clean start of
+d9aa1dd with 41af937's ECO on the pinned 12 threads, gave the same
+databases as r10 and r15 through `5_route.odb` and, with its build cache
+outliving three stops, routed all four ECO rounds clean (round 4 ended
+at setup +5.5 ps and hold -0.5 ps on the ECO's extraction). Its final
+stage, views and sign-off then ran (a825939): SIGNOFF FAIL with 27
+checks passing and one failing, clock-pin slew at TT, 75.6 ps against
+60 ps on six port registers (`u_reset.main_stages[1]`,
+`u_output.wb_read[3:0]`, `u_output.wb_valid`). Every other figure was
+within a few tenths of a ps of r14's: setup +5.5 ps at SS, hold +0.1 ps
+at FF in both modes (`dec_ready` to `u_output.dec_taken`), port spread
+32.8 ps at SS, IR drop 1.10 % / 1.09 %, and the own checks passed. The
+cause is that `flow/eco.tcl` leaves port registers out of its slew
+repair (since r12), while r14's first round, made by r11's version, had
+buffered them. A fifth ECO round (`flow/eco_port_slew.tcl`, 9da57a6 and
+5632efb) now puts such registers onto a buffer halfway along their wire;
+r16 went on with it at 22:48 from round 4's database, and its result
+is in the run record.
 r13 (`runs/r13_third_eco_round.rst`)
 had missed hold at FF by 2.4 ps because with SS and FF loaded together
 the flow's port budgets counted from a register 8.3 ps after the FF mean.
@@ -119,7 +119,7 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make synth`, `make floorplan`, `make place` | flow stages through placement, each saved under `build/rustaq_rc/results` and rerun only when the content of its inputs changes |
 | `make cts` | the clock trees, then on placement estimates the SRAM clock buffers, port-register balance, `ring_clk` delay line, port buffers and setup and hold repair in both modes (`flow/clock_repair.tcl`) |
 | `make route` | global and detailed routing with fill cells |
-| `make eco` | the timing and clock ECO on the routed database in four rounds, each on the routed result of the one before: extraction in a process of its own (`flow/extract.tcl`, with the platform's via resistance), then `flow/eco.tcl`, which judges every edit on that extraction: port budgets moved to the judging corner's mean arrival, register clock pins over the slew bar onto buffers of their own (not in the last two rounds, and never port registers), setup by sizing, hold in `func` and in `shift` (scan inputs and clock crossings included), then legalization with unchanged cells locked, incremental global and detailed routing of the changed nets, fillers; `ECO_DRY_RUN=1` stops before detailed routing, `ECO_SCRIPT=flow/eco_supplies.tcl` only connects the supplies |
+| `make eco` | the timing and clock ECO on the routed database in four rounds, each on the routed result of the one before: extraction in a process of its own (`flow/extract.tcl`, with the platform's via resistance), then `flow/eco.tcl`, which judges every edit on that extraction: port budgets moved to the judging corner's mean arrival, register clock pins over the slew bar onto buffers of their own (not in rounds 3 and 4, and never port registers), setup by sizing, hold in `func` and in `shift` (scan inputs and clock crossings included), then legalization with unchanged cells locked, incremental global and detailed routing of the changed nets, fillers; then a fifth round, `flow/eco_port_slew.tcl`, which puts port registers over the slew bar onto a buffer halfway along their wire where that keeps them within 40 ps of the mean, and repairs hold and routes in the same way; `ECO_DRY_RUN=1` stops before detailed routing, `ECO_SCRIPT=flow/eco_supplies.tcl` only connects the supplies |
 | `make final`, `make views` | final report and GDS, then the hand-off views in `build/rustaq_rc/views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, spare-cell map) |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/rustaq_rc.toml` and the project's own checks (`make own-checks`: floorplan, scan, spare and SLVT targets on the final layout, scan shift, four-state reset run, idle power); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make respin-trial` | both late changes from spare cells on a copy of a base database (`TRIAL_DATABASE`, the routed one by default), as a scratch trial; `TRIAL_DETAILED_ROUTE=0` stops a routed trial at global routing and times it on global-route estimates |
