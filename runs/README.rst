@@ -203,13 +203,14 @@ of macros. Commit is the one whose files the run used.
      - d9aa1dd through routing, then 41af937's ECO; clean make signoff
        on 12 threads; round 5 of 5632efb
      - routed (same database as r10 and r15, 5 h 21 min), ECO rounds 1
-       to 4 routed clean, then final, views and sign-off (a825939):
-       SIGNOFF FAIL on clock-pin slew (75.6 ps at TT on six port
-       registers); ECO round 5 running when recorded
-     - +5.5 (sign-off after round 4)
+       to 4 routed clean; sign-off of that layout (a825939): SIGNOFF
+       FAIL on clock-pin slew (75.6 ps at TT, six port registers);
+       round 5 routed 31 nets clean (2 h 21 min), GDS; its slack check
+       misses hold by 0.3 ps (pending), its clocks check unfinished
+     - +5.5 after round 4, +5.6 after round 5 (sign-off)
      - 0.0
-     - +0.1 ps at FF (sign-off after round 4)
+     - +0.1 ps at FF after round 4, -0.3 ps after round 5 (sign-off)
      - 0
-     - 0 (sign-off)
+     - 0 (router)
      - 15,013.5 (sign-off after round 4)
      - r16_clean_rebuild.rst

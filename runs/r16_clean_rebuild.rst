@@ -376,22 +376,107 @@ start stopped after legalization at 22:38 ("missing value to go with
 key"): the script's arrival loops used ``before`` as their variable and
 overwrote the instance states that legalization and the changed-net list
 compare against. With that fixed (5632efb) the round started again at
-22:48.
+22:48:
+
+.. code-block:: text
+
+   Routed: setup -7.6 ps (TNS -7.6 ps), hold 5.2 ps
+   Port budgets at each corner's mean: setup 5.5 ps (TNS 0.0 ps), hold -0.6 ps
+   Port-register clock pins over 62.0 ps at SS: 8, on 3 nets
+   Clock slew: 1 port registers of clknet_2_1_0_clk_regs on clknet_2_1_0_clk_regs_port_slew at (90.1, 111.2) um, pins within 0.0 um of their centre, 28.5 ps at SS and 14.5 ps at FF
+   Port register u_reset.main_stages\[1\]$_DFF_PN0_/CLK at slow: +25.9 ps from the mean of clk (521.2 ps routed before, 525.8 ps read now)
+   Port register u_reset.main_stages\[1\]$_DFF_PN0_/CLK at fast: +28.7 ps from the mean of clk (311.1 ps routed before, 302.5 ps read now)
+   [WARNING FLW-0939] clknet_3_0_0_clk_regs left as it was: with a buffer a port register could sit 66.5 ps from the mean, over 40.0 ps
+   Clock slew: 5 port registers of clknet_2_3_0_clk_regs on clknet_2_3_0_clk_regs_port_slew at (192.4, 76.7) um, pins within 3.4 um of their centre, 33.2 ps at SS and 17.6 ps at FF
+   Port register u_output.wb_valid$_SDFFE_PN0P_/CLK at slow: +36.7 ps from the mean of clk (527.3 ps routed before, 538.2 ps read now)
+   Port register u_output.wb_valid$_SDFFE_PN0P_/CLK at fast: +34.1 ps from the mean of clk (313.4 ps routed before, 309.1 ps read now)
+   Port register u_output.wb_valid$_SDFFE_PN0P_/CLK: hold uncertainty 32.9 ps
+   Port registers moved onto buffers of their own: 6
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   Shift mode after repair: hold 6.3 ps
+   Repaired, extracted parasitics and unrouted new nets: setup 5.5 ps (TNS 0.0 ps), hold -0.6 ps
+   ECO: 31 nets to route again
+
+The arrivals "from the mean" are the upper bound (the routed arrival
+before the edit plus the buffer's delay on unrouted nets), not a
+prediction. The hold repair's worst endpoint was again
+``u_output.dec_taken`` (-0.630 ps), which it left within its margin.
+The detailed route of the 31 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 558
+     - 481
+     - 470
+     - 2
+     - 0
+   * - Time
+     - 45 min 21 s
+     - 51 min 49 s
+     - 20 min 32 s
+     - 23 min 22 s
+     - 21 s
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 24:29:43, elapsed time = 02:21:28, memory = 40717.57 (MB), peak = 44310.14 (MB)
+   After the ECO: setup 5.6 ps (TNS 0.0 ps), hold -1.1 ps
+
+``6_1_fill.odb`` was written at 01:35, the final stage wrote the GDS at
+01:54.
+
+.. image:: r16_final.png
+   :alt: Layout of r16 after ECO round 5, from its GDS (scripts/layout_picture.py)
+
+Sign-off of round 5's layout
+----------------------------
+
+``signoff run signoff/rustaq_rc.toml --only clocks,slack --out
+build/so_r5_timing -j 4`` started at 01:58, beside the views and the
+full sign-off of ``make signoff``:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 747 s
+           fail hold/func/FF: -0.000315 ns (at least 0), dec_ready to u_output.dec_taken$_SDFF_PN0_/D; 1 of 33867 endpoints miss, by 0.000315 ns in all
+           fail hold/shift/FF: -0.000315 ns (at least 0), dec_ready to u_output.dec_taken$_SDFF_PN0_/D; 1 of 34616 endpoints miss, by 0.000315 ns in all
+
+The hold miss is on the path that the round's repair left at -0.63 ps
+within its margin, as every round has; it is in ``signoff/pending``. The
+clocks check had not ended at 02:20. Read from that run's TT timing
+facts (``timing/func/TT/sta.tsv``, not a verdict), the worst register
+clock pin is ``u_hasher.port_valid`` at 56.8 ps and no register pin is
+over 60 ps; at SS ``u_output.wb_valid`` is at 558.2 ps and
+``u_reset.main_stages[1]`` at 550.4 ps, about 34 and 27 ps after the
+mean of round 4's sign-off (523.8 ps), against the 47.6 ps limit. So the
+buffers halfway along took back little of their delay.
 
 What was not done
 -----------------
 
-- Round 5's result, and the final stage, sign-off and own checks on its
-  layout, are not in this record yet; the run was still in round 5's
-  detailed routing when this was written.
-- The sign-off above failed, so the signed-off layout is still r14's,
-  which the committed flow does not rebuild.
-- Hold at FF on ``dec_ready`` to ``u_output.dec_taken`` passed with
-  +0.1 ps; in every round the hold repair stops on that path within its
-  margin (RSZ-0064), so its last fraction of a ps rests on the route.
+- The clocks check, the full sign-off and the project's own checks on
+  round 5's layout had not ended when this record was written, and end
+  with the session; they are not shown.
+- Hold at FF misses by 0.3 ps on ``dec_ready`` to ``u_output.dec_taken``
+  after round 5 (pending). The repair stops on that path within its
+  margin (RSZ-0064) in every round, so its last fraction of a ps rests on
+  the route; no round has been made to close it.
+- The signed-off layout is still r14's, which the committed flow does not
+  rebuild.
 - ``5_7_eco.odb`` was copied by hand, as said above; every other file of
   the build was written by ``make`` in this clone.
-- On this machine a whole ``make signoff`` takes about sixteen hours:
-  5 h 21 min to the routed database, then about 2 h 10 min to 2 h 45 min
-  a round, most of it detailed routing whose first pass covers the
-  whole die. Only a build cache that outlives a stop can finish it.
+- On this machine a whole ``make signoff`` now takes about nineteen hours:
+  5 h 21 min to the routed database, then about 2 h 10 min to 2 h 50 min
+  a round for five rounds, most of it detailed routing whose first pass
+  covers the whole die. Only a build cache that outlives a stop can
+  finish it.

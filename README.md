@@ -24,7 +24,7 @@ SIGNOFF_ARGS=--record` and, with the emptied pending list removed,
 `signoff run signoff/rustaq_rc.toml -j 8 --record`. Setup has +5.5 ps at
 SS and hold +0.3 ps at FF (`dec_ready` to `u_output.dec_taken`); the
 clock-pin slew is 56.5 ps at TT and the port-register spread 41.0 ps at
-SS. No item is pending.
+SS. The rows now in `signoff/pending` are r16's, not r14's.
 
 What is still open is that `make signoff` from a clean checkout has not
 been shown to rebuild a signed-off layout. Rounds 1 to 3 of r14 were made
@@ -48,8 +48,18 @@ cause is that `flow/eco.tcl` leaves port registers out of its slew
 repair (since r12), while r14's first round, made by r11's version, had
 buffered them. A fifth ECO round (`flow/eco_port_slew.tcl`, 9da57a6 and
 5632efb) now puts such registers onto a buffer halfway along their wire;
-r16 went on with it at 22:48 from round 4's database, and its result
-is in the run record.
+r16 went on with it from round 4's database (22:48 to 01:35, 31 nets,
+2 h 21 min of detailed routing, clean) and its final stage wrote the
+GDS at 01:54. `signoff run --only clocks,slack` on that layout
+(5632efb's flow) then failed hold at FF by 0.3 ps in both modes on
+`dec_ready` to `u_output.dec_taken`, the input path whose hold repair
+stops within its margin in every round (+0.1 ps after round 4, +0.3 ps
+in r14); it is listed in `signoff/pending`. Setup and every other slack
+item passed (setup +5.6 ps at SS). The clocks check had not finished when this was committed;
+its TT timing run read the worst register clock pin at 56.8 ps
+(`u_hasher.port_valid`), none over 60 ps, and `u_output.wb_valid` 34.4 ps
+after the mean at SS (limit 47.6 ps). The full sign-off and own checks of
+round 5's layout were still running at the stop and are not recorded.
 r13 (`runs/r13_third_eco_round.rst`)
 had missed hold at FF by 2.4 ps because with SS and FF loaded together
 the flow's port budgets counted from a register 8.3 ps after the FF mean.
