@@ -10,7 +10,8 @@
 # (62 ps at SS stands for at most 58.3 ps at TT, as in flow/eco.tcl) goes, with the others
 # over it on the same net, onto a buffer of their own halfway along the wire from the driver,
 # unless that could put one more than 40 ps from its clock's mean at SS or FF. Hold is then
-# repaired at FF in both modes and setup at SS, with the port budgets at each corner's mean,
+# repaired at FF in both modes and setup at SS, with the port budgets at each corner's mean;
+# endpoints that the repair leaves under its margin get a delay cell in front of their driver,
 # and the changed nets are routed again. ECO_INPUT, ECO_OUTPUT and ECO_STEM as in flow/eco.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -165,12 +166,16 @@ utl::report "Port registers moved onto buffers of their own: [llength $moved]"
 report_eco_slack "After the clock edits"
 
 # Hold at FF and setup at SS in the functional mode, as in flow/eco.tcl, and hold in the shift
-# mode as the tree stage repairs it (test controls held, crossings timed)
+# mode as the tree stage repairs it (test controls held, crossings timed). An endpoint that the
+# hold repair leaves under its margin (RSZ-0064; dec_ready to u_output.dec_taken in every round
+# of run r16) gets a delay cell in front of its driver, which keeps the slew at its pin.
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -verbose
 repair_shift_hold -hold_margin 5 -verbose
 repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,vt_swap" -verbose
+# Endpoints that the hold repair leaves under its margin: a delay cell in front of their driver
+mend_hold_endpoints 5.0 {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 report_eco_slack "Repaired, extracted parasitics and unrouted new nets"
 
 # The routed figures afterwards count the clock's own uncertainty again

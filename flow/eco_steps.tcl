@@ -174,3 +174,92 @@ proc route_changed_and_write {changed} {
     read_extracted $::env(RESULTS_DIR)/$::env(ECO_STEM)_after.spef
     report_eco_slack "After the ECO"
 }
+
+# Hold endpoints that the repair leaves under its margin (RSZ-0064)
+# repair_timing -hold puts its buffer at the endpoint's pin, and there a buffer can cost more
+# than it gives: the flip-flop's hold time grows as the pin's slew sharpens. In every round of
+# run r16 it stopped so on dec_ready to u_output.dec_taken, whose D pin sits at the end of an
+# 18 fF wire (66 ps of slew at FF). In a scratch trial on that run's round-5 database, with
+# the ECO's own extraction, the endpoint read -1.2 ps; HB1xp67 at the pin made it -6.4 ps,
+# and in front of the cell that drives the wire +10.5 ps. So each endpoint still under the
+# margin gets the first of the delay cells (smallest first) that brings it to the margin, in
+# front of its driver on the worst hold path, with setup at that driver's output kept over
+# the margin. The endpoint is left as it was, with a warning, where its driver is a port or
+# no cell helps; the cell that helps most stays where none reaches the margin.
+proc mend_hold_pin {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} { return "NULL" }
+    return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+proc remove_delay_cell {cell iterm net} {
+    set output [$cell findITerm Y]
+    set output_net [$output getNet]
+    $iterm disconnect
+    [$cell findITerm A] disconnect
+    $output disconnect
+    $iterm connect $net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output_net
+}
+proc mend_hold_endpoints {margin cells} {
+    set mended 0
+    set path_ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $margin]
+    # Path ends go stale once the netlist changes, so their pins are taken first.
+    set worst_paths {}
+    foreach path_end $path_ends {
+        lappend worst_paths [lmap point [get_property $path_end points] { get_property $point pin }]
+    }
+    foreach points $worst_paths {
+        set endpoint [lindex $points end]
+        set endpoint_name [get_full_name $endpoint]
+        set before [get_property $endpoint slack_min]
+        if {$before >= $margin} continue
+        if {[llength $points] < 3} {
+            utl::warn FLW 942 "$endpoint_name: hold path too short for a delay cell, left at $before ps"
+            continue
+        }
+        set driver_in [lindex $points end-2]
+        set driver_out [lindex $points end-1]
+        set iterm [mend_hold_pin $driver_in]
+        set out_iterm [mend_hold_pin $driver_out]
+        if {$iterm eq "NULL" || $out_iterm eq "NULL" || [$iterm getInst] ne [$out_iterm getInst]
+            || [get_property $driver_in direction] ne "input"} {
+            utl::warn FLW 943 "$endpoint_name: no cell drives it on its hold path, left at $before ps"
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [$iterm getInst]
+        lassign [$driver getLocation] x y
+        set name "[$driver getName]_hold_mend"
+        set choice ""
+        set best $before
+        foreach cell $cells {
+            set delay_cell [insert_free_buffer $net [list $iterm] $cell $name $x $y]
+            sta::worst_slack_cmd max
+            set hold [get_property $endpoint slack_min]
+            set setup [get_property $driver_out slack_max]
+            utl::report [format "Hold mend %s: %s in front of %s, hold %.1f ps (was %.1f), setup at its driver %.1f ps" \
+                $endpoint_name $cell [get_full_name $driver_in] $hold $before $setup]
+            remove_delay_cell $delay_cell $iterm $net
+            if {$setup < $margin || $hold <= $best} continue
+            set choice $cell
+            set best $hold
+            if {$hold >= $margin} break
+        }
+        if {$choice eq ""} {
+            utl::warn FLW 944 "$endpoint_name: no delay cell helps, left at $before ps"
+            continue
+        }
+        insert_free_buffer $net [list $iterm] $choice $name $x $y
+        sta::worst_slack_cmd max
+        utl::report [format "Hold mend %s: %s kept, hold %.1f ps" $endpoint_name $choice \
+            [get_property $endpoint slack_min]]
+        if {$best < $margin} {
+            utl::warn FLW 945 [format "%s: %s brings it to %.1f ps only, under %.1f ps" \
+                $endpoint_name $choice $best $margin]
+        }
+        incr mended
+    }
+    utl::report "Hold mend: [llength $path_ends] endpoints under $margin ps after repair, $mended mended"
+}
