@@ -201,16 +201,17 @@ of macros. Commit is the one whose files the run used.
      - r15_clean_rebuild.rst
    * - r16
      - d9aa1dd through routing, then 41af937's ECO; clean make signoff
-       on 12 threads; round 5 of 5632efb
+       on 12 threads; round 5 of 5632efb, then of 8fe5074
      - routed (same database as r10 and r15, 5 h 21 min), ECO rounds 1
        to 4 routed clean; sign-off of that layout (a825939): SIGNOFF
        FAIL on clock-pin slew (75.6 ps at TT, six port registers);
-       round 5 routed 31 nets clean (2 h 21 min), GDS; its slack check
-       misses hold by 0.3 ps (pending), its clocks check unfinished
-     - +5.5 after round 4, +5.6 after round 5 (sign-off)
+       round 5 of 5632efb: hold -0.3 ps at FF; round 5 of 8fe5074
+       (hold mend, 34 nets, 2 h 12 min, clean): SIGNOFF PASS with the
+       stale pending rows removed, own checks pass
+     - +5.6 (sign-off)
      - 0.0
-     - +0.1 ps at FF after round 4, -0.3 ps after round 5 (sign-off)
+     - +5.2 ps at FF, dec_taken +11.5 ps (sign-off)
      - 0
      - 0 (router)
-     - 15,013.5 (sign-off after round 4)
+     - 15,014.1 (sign-off)
      - r16_clean_rebuild.rst

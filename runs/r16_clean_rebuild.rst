@@ -1,5 +1,5 @@
-r16: clean make signoff from a fresh checkout, second start, through sign-off and ECO round 5
-=============================================================================================
+r16: clean make signoff from a fresh checkout, through five ECO rounds to sign-off
+==================================================================================
 
 r15's saved stages were gone, so the clean rebuild started again: a fresh
 clone of d9aa1dd with an empty ``build/``, ``make route`` on the pinned 12
@@ -461,22 +461,174 @@ over 60 ps; at SS ``u_output.wb_valid`` is at 558.2 ps and
 mean of round 4's sign-off (523.8 ps), against the 47.6 ps limit. So the
 buffers halfway along took back little of their delay.
 
+Round 5 again, with a hold mend (8fe5074)
+-----------------------------------------
+
+The hold repair leaves ``u_output.dec_taken`` within its margin because
+a buffer at its D pin costs more than it gives. The pin sits at the end
+of an 18 fF wire from ``place11275`` (a BUFx3), with 66 ps of slew at
+FF; a buffer at the pin sharpens that slew, and the flip-flop's hold
+time grows by more than the buffer's delay. A scratch trial script (not
+committed; the figures are from its log) loaded round 5's routed
+database above with the ECO's own extraction and the port budgets at
+each corner's mean, and read the endpoint at -1.2 ps at FF. A cell at
+the D pin gave -6.4 ps (HB1xp67), -7.4 ps (BUFx2) and +4.8 ps
+(HB2xp67); in front of ``place11275`` instead, HB1xp67 gave +10.5 ps,
+HB2xp67 +19.7, HB3xp67 +30.2 and HB4xp67 +41.6 ps, and setup at SS at
+the endpoint stayed over 200 ps. 8fe5074 makes that a step of round 5
+(``mend_hold_endpoints`` in ``flow/eco_steps.tcl``): after the repairs,
+each endpoint still under the 5 ps hold margin gets the smallest of
+HB1xp67 to HB4xp67 that brings it to the margin, in front of the cell
+that drives it on its worst hold path, with setup at that driver kept
+over the margin.
+
+With 8fe5074 pulled into the clone (and the hand-copied ``Makefile``
+and ``flow/`` files of the first start restored first, same content),
+``make signoff SIGNOFF_ARGS=--record`` started at 03:32. The round's
+stamp had changed, so it ran round 5 again from round 4's database. It
+made the same six clock edits and the same hold buffer as the first
+start, then:
+
+.. code-block:: text
+
+   Hold mend u_output.dec_taken$_SDFF_PN0_/D: HB1xp67_ASAP7_75t_R in front of place11275/A, hold 11.0 ps (was -0.6), setup at its driver 205.6 ps
+   Hold mend u_output.dec_taken$_SDFF_PN0_/D: HB1xp67_ASAP7_75t_R kept, hold 11.0 ps
+   Hold mend: 1 endpoints under 5.0 ps after repair, 1 mended
+   Repaired, extracted parasitics and unrouted new nets: setup 5.5 ps (TNS 0.0 ps), hold 5.2 ps
+   ECO: 34 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations after it
+     - 562
+     - 487
+     - 470
+     - 2
+     - 0
+   * - Time
+     - 46 min 56 s
+     - 45 min 46 s
+     - 18 min 53 s
+     - 20 min 10 s
+     - 11 s
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 22:56:33, elapsed time = 02:11:59, memory = 42326.62 (MB), peak = 45517.71 (MB)
+   After the ECO: setup 5.6 ps (TNS 0.0 ps), hold 5.2 ps
+
+``6_1_fill.odb`` was written at 06:02, the final stage wrote the GDS at
+06:18 and the views by 06:24. Sign-off ran from 06:24 to 06:46:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 44 items passed, 367 s
+           fail pending/hold/func/FF: nothing fails under the pending row rustaq_rc:slack:hold/func/FF: remove the row
+           fail pending/hold/shift/FF: nothing fails under the pending row rustaq_rc:slack:hold/shift/FF: remove the row
+   PASS  clocks       16 of 16 items passed, 1070 s
+   SIGNOFF FAIL rustaq_rc (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every item of every check passed; the two failures are the rows of
+``signoff/pending`` that the first start's miss had put there, which
+now cover nothing. The rows were removed and ``signoff run
+signoff/rustaq_rc.toml -j 8 --record --out build/signoff_final`` ran
+again on the same files, beside the project's own checks:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 404 s
+   PASS  clocks       16 of 16 items passed, 1136 s
+   PASS  rtl          7 of 7 items passed, 1920 s
+   SIGNOFF PASS rustaq_rc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It ran from 06:52 to 07:25, and its 17 recorded figures in
+``runs/signoff.csv`` equal those of ``make``'s sign-off.
+
+Figures of this layout, from ``make``'s sign-off of 06:46 (the rerun
+read the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r16, round 5 of 8fe5074
+     - r14
+   * - Setup at SS
+     - +5.6 ps (``u_levels.group_position[4]`` to ``u_levels.g_lane[0].u_lane.level[3]``)
+     - +5.5 ps
+   * - Hold at FF, func and shift
+     - +5.2 ps (``u_transform.g_read[2]`` scan path); ``dec_ready`` to ``u_output.dec_taken`` +11.5 ps
+     - +0.3 ps (``dec_taken``)
+   * - Hold in shift at SS, TT
+     - +8.0 ps, +10.0 ps
+     - +7.9 ps, +8.4 ps
+   * - Clock-pin slew at TT
+     - 56.8 ps (``u_hasher.port_valid``)
+     - 56.5 ps
+   * - Port-register spread of ``clk`` at SS
+     - 34.4 ps (``u_output.wb_read[1]``, 558.2 ps against the mean 523.9)
+     - 41.0 ps
+   * - IR drop, VDD / VSS
+     - 1.10 % / 1.09 %
+     - 1.10 % / 1.09 %
+   * - Power (``workload``, TT)
+     - 85.63 mW
+     - 85.63 mW
+   * - Standard-cell area
+     - 15,014.1 um2
+     - 15,014.7 um2
+   * - Routing, DRC, LVS
+     - 0 violations, 0 opens, 0 shorts; DRC on 72 of 360 windows; LVS pass
+     - same
+   * - Mutants, coverage
+     - 27 of 30 (survivors 8, 13, 25), control 20 of 20; 99.59 % lines, 98.59 % branches
+     - same
+
+The project's own checks ran after ``make``'s sign-off, from 06:46 to
+07:05, and passed:
+
+.. code-block:: text
+
+   79 passed, 0 failed
+   ok    chain lengths 1062 to 1063, spread 0.1%
+   ok    every cell within 25 um of a spare group (worst 16.6 um)
+   ok    spare cells 389.7 of 15014.1 um2, 2.60% (at least 2%)
+   ok    SLVT 0.0% of 101406 cells (at most 25%; L 11356, R 90050)
+   SCAN SHIFT PASS: 16 chains, 17004 of 17004 scan flip-flops, each chain its traced length and inversion
+   XCHECK PASS: pix_ready, prev_ready, dec_valid, wb_valid, ring_out_valid known after reset, 400 clk cycles after release
+   IDLE POWER PASS idle 3.279 mW, full 34.573 mW, ratio 0.0948
+
+.. image:: r16_signed_off.png
+   :alt: Layout of r16 after round 5 of 8fe5074, from its GDS (scripts/layout_picture.py)
+
 What was not done
 -----------------
 
-- The clocks check, the full sign-off and the project's own checks on
-  round 5's layout had not ended when this record was written, and end
-  with the session; they are not shown.
-- Hold at FF misses by 0.3 ps on ``dec_ready`` to ``u_output.dec_taken``
-  after round 5 (pending). The repair stops on that path within its
-  margin (RSZ-0064) in every round, so its last fraction of a ps rests on
-  the route; no round has been made to close it.
-- The signed-off layout is still r14's, which the committed flow does not
-  rebuild.
+- The clocks check, full sign-off and own checks of round 5's first
+  layout (5632efb) never ended; that layout was replaced by the second
+  start's.
 - ``5_7_eco.odb`` was copied by hand, as said above; every other file of
-  the build was written by ``make`` in this clone.
-- On this machine a whole ``make signoff`` now takes about nineteen hours:
-  5 h 21 min to the routed database, then about 2 h 10 min to 2 h 50 min
-  a round for five rounds, most of it detailed routing whose first pass
-  covers the whole die. Only a build cache that outlives a stop can
-  finish it.
+  the build was written by ``make`` in this clone. The clone's
+  ``Makefile`` and the round-5 files of the first start were copied by
+  hand too (the same content as 9da57a6 and 5632efb) and restored with
+  ``git checkout`` before 8fe5074 was pulled.
+- The hold mend was tried in a scratch script on the first start's
+  database before it was written into the flow; that script is not
+  committed.
+- ``make`` itself ended with status 1, because its sign-off failed on the
+  two stale pending rows. The SIGNOFF PASS is from the ``signoff run``
+  after removing them, on the same files; ``make signoff`` from a clean
+  checkout of this commit, with no pending rows, has not been run.
+- The respin trial has not been repeated on this layout.
+- On this machine a whole ``make signoff`` takes about nineteen hours:
+  5 h 21 min to the routed database, then 2 h 10 min to 3 h a round for
+  five rounds, most of it detailed routing whose first passes cover the
+  whole die however few nets changed. Only a build cache that outlives a
+  stop can finish it.
