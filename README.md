@@ -29,7 +29,11 @@ ps); the clock-pin slew is 56.8 ps at TT, the port-register spread
 34.4 ps at SS and the IR drop 1.10 % / 1.09 %. The project's own checks
 passed on that layout (79 of 79 layout checks, scan shift, four-state
 reset run, idle power at 9.48 % of full load). `signoff/pending` is
-empty and removed.
+empty and removed. The r16 sign-off figures here and in the targets
+table come from that run, made with the files of 8fe5074 (the commits
+since change only records, the README and the pending list). Still open: `make signoff` of a
+clean checkout without the pending rows has not been run end to end,
+and the respin trial has not been repeated on r16's layout.
 
 How it got there: r14 (`runs/r14_fourth_eco_round.rst`) was signed off
 first, but its ECO rounds 1 to 3 came from earlier versions of
@@ -159,6 +163,6 @@ hours, and the project's own checks 20 minutes more. Nothing else should share t
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, scan, floorplan, power grid, spares, placement, clock, routing, ECO and view scripts for OpenROAD-flow-scripts |
 | `scripts/` | the project's own checks, CI, pictures and helpers |
-| `signoff/` | sign-off configuration and the specification's limits; open items go in `signoff/pending`, which r14 left without a row |
+| `signoff/` | sign-off configuration and the specification's limits; open items go in `signoff/pending`, which r16 left without a row (removed) |
 | `eco/` | the scratch respin trial on the base database |
 | `runs/` | run table, run records and the sign-off figures |
