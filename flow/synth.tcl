@@ -12,6 +12,12 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # as unnamed flip-flops after the table. Yosys's proc is procs in Tcl.
 procs
 check
+
+# The hasher is mapped as a module of its own and flattened after abc. Flat, abc mapped its
+# CRC network differently whenever the RTL changed elsewhere, and the equivalence proof of the
+# metal-only respin against its resynthesised RTL could not decide 29 of its CRC registers.
+select -assert-mod-count 1 rc_hasher*
+setattr -mod -set keep_hierarchy 1 rc_hasher*
 flatten
 opt_expr
 opt_clean
@@ -51,6 +57,8 @@ opt
 # Logic
 setundef -zero
 abc {*}$abc_args
+setattr -mod -unset keep_hierarchy rc_hasher*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
