@@ -45,7 +45,7 @@ register must be proved.
      - 16,885.5
      - 16,835.1
      - 22
-     - 32 (``u_hasher.term[*]`` and others of the hasher)
+     - 32, all of ``u_hasher.term[0:31]``
      - 174 s
    * - Hasher on its own (this commit)
      - 16,830.8
