@@ -3,6 +3,12 @@ FLOW_HOME ?= /opt/orfs/flow
 # peaked at 44 GB in an ECO round's detailed routing, the most that this 47 GB machine holds.
 NUM_CORES ?= 12
 
+# The stages that route run with jemalloc in place of glibc's allocator. On r16's ECO round 5
+# (34 nets, the rest held, 8 threads) it took 443 s against 635 s, with the same violations
+# after every pass and the same peak memory (run r21's record).
+JEMALLOC ?= /lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER_ENV = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC),$(error $(JEMALLOC) is missing (Debian: libjemalloc2)))
+
 # Flow work folder
 WORK ?= build/rustaq_rc
 RESULTS := $(WORK)/results/asap7/rustaq_rc/base
@@ -72,7 +78,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 	$(ORFS) PRE_GLOBAL_ROUTE_TCL=$(abspath flow/global_route.tcl) do-5_1_grt
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTER_ENV) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed database, written where ORFS's fill step would put its database.
 # It runs in four rounds of flow/eco.tcl, each on the routed result of the one before:
@@ -97,7 +103,7 @@ EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
 # held nets that they name (flow/eco_drc_repair.tcl), and a second check that must find none.
 # A database that fails is moved aside to STEM_drc_failed.odb, so that make does not take it.
 ECO_REPORTS = $(WORK)/reports/asap7/rustaq_rc/base
-ECO_DRC = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl)
+ECO_DRC = $(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl)
 # eco_drc input output stem
 define eco_drc
 	rm -rf $(ECO_REPORTS)/$(3)_drc_regions $(ECO_REPORTS)/$(3)_drc_routed_nets.txt $(RESULTS)/$(3)_drc_failed.odb
@@ -106,7 +112,7 @@ define eco_drc
 		&& $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_before1 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
 			ECO_DRC_SIDE=before ECO_DRC_PASS=1 \
 		&& { test ! -f $(ECO_REPORTS)/$(3)_drc_routed_nets.txt || { \
-			$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc_repair.tcl) RUN_LOG_NAME_STEM=$(3)_drc_repair \
+			$(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc_repair.tcl) RUN_LOG_NAME_STEM=$(3)_drc_repair \
 				ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
 			&& $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_after2 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
 				ECO_DRC_SIDE=after ECO_DRC_PASS=2 \
@@ -122,7 +128,7 @@ define eco_round
 	rm -f $(ECO_LOGS)/$(3)_attempt*.log
 	for attempt in 1 2 3; do \
 		logs=$$(ls $(abspath $(ECO_LOGS))/$(3)_attempt*.log 2>/dev/null | tr '\n' ' '); \
-		if $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) \
+		if $(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) \
 			ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) ECO_CLOCK_EDITS=$(4) ECO_ACCESS_LOGS="$$logs"; then break; fi; \
 		grep -q 'DRT-1231' $(ECO_LOGS)/$(3).log || exit 1; \
 		cp $(ECO_LOGS)/$(3).log $(ECO_LOGS)/$(3)_attempt$$attempt.log; \
@@ -149,7 +155,7 @@ $(RESULTS)/6_1_fill.odb: $(RESULTS)/5_7_eco.odb $(STAMPS)/eco_port_slew.sum
 	rm -f $@ $(ECO_REPORTS)/5_8_eco_routed_nets.txt
 	$(EXTRACT) RUN_LOG_NAME_STEM=5_8_eco_extract \
 		EXTRACT_DATABASE=$(abspath $(RESULTS)/5_7_eco.odb) EXTRACT_SPEF=$(abspath $(RESULTS)/5_8_eco_before.spef)
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_port_slew.tcl) RUN_LOG_NAME_STEM=5_8_eco \
+	$(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_port_slew.tcl) RUN_LOG_NAME_STEM=5_8_eco \
 		ECO_INPUT=5_7_eco.odb ECO_OUTPUT=6_1_fill.odb ECO_STEM=5_8_eco
 	test -f $@
 	$(call eco_drc,5_7_eco.odb,6_1_fill.odb,5_8_eco)
@@ -249,7 +255,7 @@ $(RESPIN_RESULTS)/base.spef: $(RESPIN_RESULTS)/base.odb $(STAMPS)/respin_extract
 
 $(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_RESULTS)/base.spef $(STAMPS)/respin.sum
 	rm -f $@
-	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin.py) RUN_LOG_NAME_STEM=5_9_respin RESPIN_INPUT=base.odb
+	$(ROUTER_ENV) $(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin.py) RUN_LOG_NAME_STEM=5_9_respin RESPIN_INPUT=base.odb
 	test -f $@
 
 $(RESPIN_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
