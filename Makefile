@@ -99,26 +99,29 @@ ECO_LOGS = $(WORK)/logs/asap7/rustaq_rc/base
 EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
 # Region check of a round's routed nets (flow/eco_drc.tcl), the output and then the input in a
 # process each, since the routing session still holds the other nets as fixed metal and sees
-# no marker against them. New markers get a second route of the round's nets together with the
-# held nets that they name (flow/eco_drc_repair.tcl), and a second check that must find none.
+# no marker against them. New markers get a further route of the last pass's nets together
+# with the held nets that they name (flow/eco_drc_repair.tcl), and a further check, at most
+# ECO_DRC_PASSES checks in all; the last must find no new marker. On r17's round 5 the second
+# route cleared the first check's markers and made two new corners against other held nets
+# (run r20), so a round gets three.
 # A database that fails is moved aside to STEM_drc_failed.odb, so that make does not take it.
 ECO_REPORTS = $(WORK)/reports/asap7/rustaq_rc/base
-ECO_DRC = $(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl)
+ECO_DRC_PASSES ?= 3
+ECO_DRC = $(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl) ECO_DRC_PASSES=$(ECO_DRC_PASSES)
 # eco_drc input output stem
 define eco_drc
-	rm -rf $(ECO_REPORTS)/$(3)_drc_regions $(ECO_REPORTS)/$(3)_drc_routed_nets.txt $(RESULTS)/$(3)_drc_failed.odb
-	$(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_after1 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
-			ECO_DRC_SIDE=after ECO_DRC_PASS=1 \
-		&& $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_before1 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
-			ECO_DRC_SIDE=before ECO_DRC_PASS=1 \
-		&& { test ! -f $(ECO_REPORTS)/$(3)_drc_routed_nets.txt || { \
-			$(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc_repair.tcl) RUN_LOG_NAME_STEM=$(3)_drc_repair \
-				ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
-			&& $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_after2 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
-				ECO_DRC_SIDE=after ECO_DRC_PASS=2 \
-			&& $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_before2 ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
-				ECO_DRC_SIDE=before ECO_DRC_PASS=2; }; } \
-		|| { mv $(RESULTS)/$(2) $(RESULTS)/$(3)_drc_failed.odb; exit 1; }
+	rm -rf $(ECO_REPORTS)/$(3)_drc_regions $(ECO_REPORTS)/$(3)_drc_routed_nets*.txt $(RESULTS)/$(3)_drc_failed.odb
+	pass=1; \
+	while $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_after$$pass ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
+			ECO_DRC_SIDE=after ECO_DRC_PASS=$$pass \
+		&& $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_before$$pass ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
+			ECO_DRC_SIDE=before ECO_DRC_PASS=$$pass; do \
+		pass=$$((pass + 1)); \
+		test -f $(ECO_REPORTS)/$(3)_drc_routed_nets$$pass.txt || exit 0; \
+		$(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc_repair.tcl) RUN_LOG_NAME_STEM=$(3)_drc_repair$$pass \
+			ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) ECO_DRC_PASS=$$pass || break; \
+	done; \
+	mv $(RESULTS)/$(2) $(RESULTS)/$(3)_drc_failed.odb; exit 1
 endef
 # eco_round input output stem clock_edits
 define eco_round

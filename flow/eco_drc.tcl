@@ -4,14 +4,16 @@
 # is checked here in a process of its own.
 
 source [file join [file dirname [info script]] eco_steps.tcl]
-eco_require_env {ECO_INPUT ECO_OUTPUT ECO_STEM ECO_DRC_SIDE ECO_DRC_PASS}
+eco_require_env {ECO_INPUT ECO_OUTPUT ECO_STEM ECO_DRC_SIDE ECO_DRC_PASS ECO_DRC_PASSES}
 set side $::env(ECO_DRC_SIDE)
 set pass $::env(ECO_DRC_PASS)
-if {$side ni {after before} || $pass ni {1 2}} {
-    utl::error FLW 950 "ECO_DRC_SIDE must be after or before, and ECO_DRC_PASS 1 or 2"
+set last_pass $::env(ECO_DRC_PASSES)
+if {$side ni {after before} || ![string is integer -strict $last_pass] || $last_pass < 1
+    || ![string is integer -strict $pass] || $pass < 1 || $pass > $last_pass} {
+    utl::error FLW 950 "ECO_DRC_SIDE must be after or before, and ECO_DRC_PASS from 1 to ECO_DRC_PASSES"
 }
 # The output side checks ECO_OUTPUT and the input side ECO_INPUT, then compares. New markers
-# of pass 1 name the nets for flow/eco_drc_repair.tcl; after that route, pass 2 must find none.
+# name the nets for the next route by flow/eco_drc_repair.tcl; the last pass must find none.
 set stem $::env(REPORTS_DIR)/$::env(ECO_STEM)
 set database [expr {$side eq "after" ? $::env(ECO_OUTPUT) : $::env(ECO_INPUT)}]
 read_db $::env(RESULTS_DIR)/$database
@@ -188,8 +190,8 @@ foreach key $new {
     }
 }
 set named [dict keys $named]
-if {[llength $new] > 0 && $pass == 1} {
-    lappend lines "Pass 1: held nets that new markers name, to be routed again with the round's nets: [expr {$named eq "" ? "none" : $named}]"
+if {[llength $new] > 0 && $pass < $last_pass} {
+    lappend lines "Pass $pass: held nets that new markers name, to be routed again with the pass's nets: [expr {$named eq "" ? "none" : $named}]"
 }
 set stream [open ${stem}_drc_check.rpt [expr {$pass == 1 ? "w" : "a"}]]
 foreach line $lines {
@@ -201,9 +203,9 @@ close $stream
 if {$unresolved > 0} {
     utl::error FLW 953 "$unresolved new markers touch no signal net, so no route can clear them"
 }
-if {[llength $new] > 0 && $pass == 2} {
-    utl::error FLW 954 "[llength $new] new markers remain after the second route"
+if {[llength $new] > 0 && $pass == $last_pass} {
+    utl::error FLW 954 "[llength $new] new markers remain after route $pass, the last"
 }
 if {[llength $new] > 0} {
-    write_name_list [routed_nets_file 2] [concat $routed $named]
+    write_name_list [routed_nets_file [expr {$pass + 1}]] [concat $routed $named]
 }

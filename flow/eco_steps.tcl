@@ -258,9 +258,9 @@ proc write_name_list {path names} {
     foreach name $names { puts $stream $name }
     close $stream
 }
-# Nets that the round routed (pass 1), and those with the held nets that new markers named
-# (pass 2, routed again by flow/eco_drc_repair.tcl)
+# Nets that the round routed (pass 1), and in each later pass those with the held nets that
+# the last region check's new markers named (routed again by flow/eco_drc_repair.tcl)
 proc routed_nets_file {pass} {
-    set name [expr {$pass == 1 ? "routed_nets" : "drc_routed_nets"}]
+    set name [expr {$pass == 1 ? "routed_nets" : "drc_routed_nets$pass"}]
     return $::env(REPORTS_DIR)/$::env(ECO_STEM)_$name.txt
 }
