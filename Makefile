@@ -273,7 +273,7 @@ $(RESPIN_SYNTH): $(STAMPS)/respin_synth.sum
 		do-yosys-canonicalize do-yosys
 	cp $(dir $@)1_2_yosys.v $@
 
-.PHONY: respin respin-final respin-synth respin-dry-run
+.PHONY: respin respin-final respin-synth respin-dry-run respin-signoff
 respin: $(RESPIN_RESULTS)/6_1_fill.odb
 respin-final: $(RESPIN_RESULTS)/6_final.gds
 respin-synth: $(RESPIN_SYNTH)
@@ -295,14 +295,27 @@ eco: $(RESULTS)/6_1_fill.odb
 final: $(RESULTS)/6_final.gds
 views: $(VIEWS)/rustaq_rc.lef
 
-# Sign-off of the final layout (into build/signoff/rustaq_rc), then the project's own checks.
-# Both run to the end whatever the other gives, and either failing fails the target.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# Sign-off of both revisions. The base's final layout goes to sign-off (into
+# build/signoff/rustaq_rc) and the project's own checks, then the respin is built on it and
+# goes through the layout XOR, sign-off (build/signoff/rustaq_rc_b) and the same own checks.
+# Each step runs to the end whatever the others give, and any failure fails the target.
+# SIGNOFF_ARGS=--record renews both revisions' rows of runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final views
 	status=0; \
 	signoff run signoff/rustaq_rc.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory respin-signoff || status=1; \
+	exit $$status
+
+RESPIN_CHECKS = FINAL_ODB=$(RESPIN_RESULTS)/6_final.odb FINAL_NETLIST=$(RESPIN_RESULTS)/6_final.v \
+	SPEF=$(RESPIN_RESULTS)/6_final.spef
+respin-signoff: respin-final respin-synth
+	$(MAKE) --no-print-directory views FLOW_VARIANT=respin
+	status=0; \
+	$(MAKE) --no-print-directory layout-xor || status=1; \
+	signoff run signoff/rustaq_rc_b.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks $(RESPIN_CHECKS) || status=1; \
 	exit $$status
 
 FINAL_ODB := $(RESULTS)/6_final.odb
