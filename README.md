@@ -94,7 +94,12 @@ and no accepted respin database, final GDS or sign-off exists. Equivalence of th
 run's netlist against the patched RTL's synthesis proves every register
 of both changes but leaves 29 CRC registers of the hasher undecided,
 because flat synthesis maps that unchanged logic differently once the
-RTL changes; that check would fail.
+RTL changes; that check would fail. Synthesis now maps the hasher as a
+module of its own (r22, `runs/r22_hasher_synthesis.rst`): the base's and
+the patched RTL's netlists then differ only in the registers of the two
+changes, with none undecided (flat: all 32 `u_hasher.term` registers
+undecided). A base built with it has not been placed or routed yet, so
+the respin's own equivalence still waits for one.
 
 How it got there: r14 (`runs/r14_fourth_eco_round.rst`) was signed off
 first, but its ECO rounds 1 to 3 came from earlier versions of
@@ -177,7 +182,7 @@ The respin `rustaq_rc_b`, so far (no routed database, so no sign-off):
 | Mode select setup at SS | no negative slack | +269.3 ps on global-route estimates of the changed nets (trial on r14, extracted: +280.5 ps) | r18 dry run |
 | Device layers and M1 | unchanged | unchanged; layout XOR passes on V1 and above | r18 route (not clean), GDS written from its rejected database |
 | Detailed route of the changed nets | no violation | 1 short on M2, and 14 region-check markers the router does not report | r18 route |
-| Equivalence to the patched RTL | proved | every register of both changes proved; 29 hasher CRC registers undecided | r18 dry run's netlist, scratch sign-off configuration |
+| Equivalence to the patched RTL | proved | every register of both changes proved; 29 hasher CRC registers undecided. Synthesis with the hasher on its own: base against patched RTL, 0 undecided and only the changes' 22 registers differ (synthesized netlists, not a layout) | r18 dry run's netlist, scratch sign-off configuration; r22 on 435d5d1 |
 
 Using the repository
 --------------------
