@@ -111,6 +111,7 @@ ECO_DRC = $(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl) ECO_D
 # eco_drc input output stem
 define eco_drc
 	rm -rf $(ECO_REPORTS)/$(3)_drc_regions $(ECO_REPORTS)/$(3)_drc_routed_nets*.txt $(RESULTS)/$(3)_drc_failed.odb
+	if [ ! -s $(ECO_REPORTS)/$(3)_routed_nets.txt ]; then echo "ECO $(3): nothing routed, no region check"; exit 0; fi; \
 	pass=1; \
 	while $(ECO_DRC) RUN_LOG_NAME_STEM=$(3)_drc_after$$pass ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) \
 			ECO_DRC_SIDE=after ECO_DRC_PASS=$$pass \
@@ -123,13 +124,22 @@ define eco_drc
 	done; \
 	mv $(RESULTS)/$(2) $(RESULTS)/$(3)_drc_failed.odb; exit 1
 endef
-# eco_round input output stem clock_edits
+# eco_round input output stem clock_edits [previous stem]
+# A round whose previous round routed nothing would make the same edits on the same database,
+# so it copies that database instead (rounds 2 to 4, each with no more clock edits than the
+# one before).
 define eco_round
 	rm -f $(RESULTS)/$(2) $(ECO_REPORTS)/$(3)_routed_nets.txt
-	$(EXTRACT) RUN_LOG_NAME_STEM=$(3)_extract \
+	if [ -n "$(5)" ] && [ -f $(ECO_REPORTS)/$(5)_routed_nets.txt ] && [ ! -s $(ECO_REPORTS)/$(5)_routed_nets.txt ]; then \
+		echo "ECO round $(3): round $(5) routed nothing, so $(1) is taken as it is"; \
+		cp $(RESULTS)/$(1) $(RESULTS)/$(2); \
+		cp $(RESULTS)/5_route.sdc $(RESULTS)/$(basename $(2)).sdc; \
+		: > $(ECO_REPORTS)/$(3)_routed_nets.txt; \
+	fi
+	test -f $(RESULTS)/$(2) || $(EXTRACT) RUN_LOG_NAME_STEM=$(3)_extract \
 		EXTRACT_DATABASE=$(abspath $(RESULTS)/$(1)) EXTRACT_SPEF=$(abspath $(RESULTS)/$(3)_before.spef)
 	rm -f $(ECO_LOGS)/$(3)_attempt*.log
-	for attempt in 1 2 3; do \
+	test -f $(RESULTS)/$(2) || for attempt in 1 2 3; do \
 		logs=$$(ls $(abspath $(ECO_LOGS))/$(3)_attempt*.log 2>/dev/null | tr '\n' ' '); \
 		if $(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=$(3) \
 			ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_STEM=$(3) ECO_CLOCK_EDITS=$(4) ECO_ACCESS_LOGS="$$logs"; then break; fi; \
@@ -144,13 +154,13 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	$(call eco_round,5_route.odb,5_4_eco.odb,5_4_eco,1)
 
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_eco.odb
-	$(call eco_round,5_4_eco.odb,5_5_eco.odb,5_5_eco,1)
+	$(call eco_round,5_4_eco.odb,5_5_eco.odb,5_5_eco,1,5_4_eco)
 
 $(RESULTS)/5_6_eco.odb: $(RESULTS)/5_5_eco.odb
-	$(call eco_round,5_5_eco.odb,5_6_eco.odb,5_6_eco,0)
+	$(call eco_round,5_5_eco.odb,5_6_eco.odb,5_6_eco,0,5_5_eco)
 
 $(RESULTS)/5_7_eco.odb: $(RESULTS)/5_6_eco.odb
-	$(call eco_round,5_6_eco.odb,5_7_eco.odb,5_7_eco,0)
+	$(call eco_round,5_6_eco.odb,5_7_eco.odb,5_7_eco,0,5_6_eco)
 
 # Round 5 (flow/eco_port_slew.tcl) puts port registers whose clock pins are over the slew
 # bar, which flow/eco.tcl leaves out, onto buffers of their own, repairs hold and routes again.
