@@ -169,7 +169,7 @@ Targets and results
 | Spare cells | 2% of cell area, 25 um reach | 2.60%, worst reach 16.6 um | r16 own check |
 | Scan | 16 chains within 5% | 1,062 to 1,063; scan shift passes on every chain | r16 own check |
 | SLVT share | at most 25% | 0% | r16 own check |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (survivors 8, 13, 25), control 20 of 20, pass (r16 sign-off). With the clock-gate bench (`tb/rustaq_rc_gate_monitor.sv`, an extra bench, which a release does not count): 29 of 30 (survivor 8, the unreachable activity clamp), control 19 of 20 (survivor 106, `u_input.block_start` stuck at 1 in front of `u_rate.front_session`, which no input can reach, argued in `tb/README.rst`); on 351ccff, with the same RTL and benches, the check proved 106 equivalent and gave 29 of 30 and control 20 of 20; with `--seed 2` 27 of 30 (was 23; `tb/README.rst`) | `signoff run --only lock,design,bench,coverage,mutants` on 001f40a and 351ccff; seed 2 on d9a27b2 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 (survivors 8, 13, 25), control 20 of 20, pass (r16 sign-off). With the clock-gate bench (`tb/rustaq_rc_gate_monitor.sv`, an extra bench, which a release does not count): 29 of 30 (survivor 8, the unreachable activity clamp), control 19 of 20 (survivor 106, `u_input.block_start` stuck at 1 in front of `u_rate.front_session`, which no input can reach, argued in `tb/README.rst`); on 351ccff, with the same RTL and benches, the check proved 106 equivalent and gave 29 of 30 and control 20 of 20, and on 20169ed (RTL and benches again the same, machine load about 11) it counted 106 as a survivor again, control 19 of 20, with an empty proof log for it; with `--seed 2` 27 of 30 (was 23; `tb/README.rst`) | `signoff run --only lock,design,bench,coverage,mutants` on 001f40a and 351ccff; seed 2 on d9a27b2 |
 | Coverage | 90% of lines and branches | 99.6% / 98.6% | r16 sign-off |
 
 The respin `rustaq_rc_b`, so far (no routed database, so no sign-off):
