@@ -232,7 +232,7 @@ BASE_RESULTS ?= $(RESULTS)
 RESPIN_RESULTS := $(WORK)/results/asap7/rustaq_rc/respin
 RESPIN_ORFS = $(ORFS) FLOW_VARIANT=respin
 RESPIN_EXTRACT_INPUTS := flow/config.mk flow/setup.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl
-RESPIN_INPUTS := flow/config.mk flow/setup.tcl flow/respin.tcl flow/respin.py flow/respin_route.tcl flow/eco_steps.tcl flow/extraction.tcl \
+RESPIN_INPUTS := flow/config.mk flow/setup.tcl flow/respin.tcl flow/respin.py flow/respin_route.tcl flow/eco_steps.tcl flow/eco_drc.tcl flow/extraction.tcl \
 	flow/unique_names.tcl constraints/func.sdc
 $(eval $(call stage_stamp,respin_extract,$(RESPIN_EXTRACT_INPUTS)))
 $(eval $(call stage_stamp,respin,$(RESPIN_INPUTS)))
@@ -247,10 +247,20 @@ $(RESPIN_RESULTS)/base.spef: $(RESPIN_RESULTS)/base.odb $(STAMPS)/respin_extract
 	$(EXTRACT) FLOW_VARIANT=respin RUN_LOG_NAME_STEM=5_9_respin_extract \
 		EXTRACT_DATABASE=$(abspath $<) EXTRACT_SPEF=$(abspath $@)
 
+# The route is then checked around the changed nets against the base, the output and the input
+# each in a process of its own (flow/eco_drc.tcl), since the routing session sees the held nets
+# as fixed metal. Any new marker stops the stage, as the respin may not route held nets again,
+# and the database is moved aside to respin_drc_failed.odb.
+RESPIN_REPORTS := $(WORK)/reports/asap7/rustaq_rc/respin
+RESPIN_DRC = $(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl) ECO_INPUT=base.odb ECO_OUTPUT=6_1_fill.odb \
+	ECO_STEM=respin ECO_DRC_PASS=1 ECO_DRC_FINAL=1
 $(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_RESULTS)/base.spef $(STAMPS)/respin.sum
-	rm -f $@
+	rm -rf $@ $(RESPIN_RESULTS)/respin_drc_failed.odb $(RESPIN_REPORTS)/respin_routed_nets.txt $(RESPIN_REPORTS)/respin_drc_regions
 	$(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin.py) RUN_LOG_NAME_STEM=5_9_respin RESPIN_INPUT=base.odb
 	test -f $@
+	$(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_after ECO_DRC_SIDE=after \
+		&& $(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_before ECO_DRC_SIDE=before \
+		|| { mv $@ $(RESPIN_RESULTS)/respin_drc_failed.odb; exit 1; }
 
 $(RESPIN_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
 	$(RESPIN_ORFS) do-6_final.sdc do-6_report do-gds

@@ -204,6 +204,10 @@ if {$unresolved > 0} {
 if {[llength $new] > 0 && $pass == 2} {
     utl::error FLW 954 "[llength $new] new markers remain after the second route"
 }
+# The respin routes no held net again, so any new marker stops it.
+if {[llength $new] > 0 && [info exists ::env(ECO_DRC_FINAL)] && $::env(ECO_DRC_FINAL)} {
+    utl::error FLW 959 "[llength $new] new markers against the input, and no second route may move held nets"
+}
 if {[llength $new] > 0} {
     write_name_list [routed_nets_file 2] [concat $routed $named]
 }

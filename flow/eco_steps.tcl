@@ -156,11 +156,12 @@ proc wire_path_shapes {wire} {
 }
 
 # The router writes back every net's wire that is not FIXED, so a held net's own wire is
-# detached from it meanwhile and attached again afterwards, exactly as it was.
-proc hold_net {net} {
+# detached from it meanwhile and attached again afterwards, exactly as it was. Pieces in
+# keep_outs join the special wire (see held_keep_outs).
+proc hold_net {net shapes keep_outs} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_path_shapes $wire] {
+    foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {
             lassign $shape -> via x y
             odb::dbSBox_create $swire $via $x $y NONE
@@ -169,9 +170,127 @@ proc hold_net {net} {
             odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
         }
     }
+    foreach piece $keep_outs {
+        lassign $piece layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+    }
     $wire detach
     $net setSpecial
     return [list $wire $swire]
+}
+
+# Keep-outs of the held line ends
+# The router takes the held wires as fixed metal, but checks neither corner spacing nor the
+# end-of-line rules against them (runs r17 and r18: new corner and end-of-line markers that
+# only a check in a fresh process finds). So each line end of a held net above M1, near the
+# routed nets' guides, gets a stand-in piece in its special wire for the route: 20 nm beyond
+# the end, the corner spacing of M2 to M7, and 2 nm wider than the wire on each side. The
+# router's plain spacing check then keeps new metal on the next track out of the corner's
+# reach, and new metal on the same track 38 nm from the end, over the 31 nm that end-to-end
+# spacing asks. The pieces go with the special wires after the route. A piece that would
+# reach within spacing of a box in clear (the fixed access vias of the routed pins) is left
+# out, since the router could not step away from it.
+set ::keep_out_reach 20
+set ::keep_out_widen 2
+proc region_buckets {nets} {
+    set buckets {}
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            for {set i [expr {([$box xMin] - 1000) / 2000}]} {$i <= ([$box xMax] + 1000) / 2000} {incr i} {
+                for {set j [expr {([$box yMin] - 1000) / 2000}]} {$j <= ([$box yMax] + 1000) / 2000} {incr j} {
+                    dict set buckets [list $i $j] 1
+                }
+            }
+        }
+    }
+    return $buckets
+}
+proc held_keep_outs {shapes region clear} {
+    set near 0
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign [lrange $shape 2 3] x0 y0
+            lassign [lrange $shape 2 3] x1 y1
+        } else {
+            lassign [lrange $shape 2 5] x0 y0 x1 y1
+        }
+        if {[dict exists $region [list [expr {$x0 / 2000}] [expr {$y0 / 2000}]]]
+            || [dict exists $region [list [expr {$x1 / 2000}] [expr {$y1 / 2000}]]]} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} { return {} }
+    set boxes {}
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape -> via x y
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING"} continue
+                lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } else {
+            lappend boxes [lrange $shape 1 end]
+        }
+    }
+    set reach $::keep_out_reach
+    set widen $::keep_out_widen
+    set pieces {}
+    foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        if {[$layer getRoutingLevel] < 2} continue
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        foreach side {low high} {
+            if {$horizontal} {
+                set middle [expr {($y0 + $y1) / 2}]
+                if {$side eq "low"} {
+                    set probe [list [expr {$x0 - 1}] $middle]
+                    set piece [list [expr {$x0 - $reach}] [expr {$y0 - $widen}] $x0 [expr {$y1 + $widen}]]
+                } else {
+                    set probe [list [expr {$x1 + 1}] $middle]
+                    set piece [list $x1 [expr {$y0 - $widen}] [expr {$x1 + $reach}] [expr {$y1 + $widen}]]
+                }
+            } else {
+                set middle [expr {($x0 + $x1) / 2}]
+                if {$side eq "low"} {
+                    set probe [list $middle [expr {$y0 - 1}]]
+                    set piece [list [expr {$x0 - $widen}] [expr {$y0 - $reach}] [expr {$x1 + $widen}] $y0]
+                } else {
+                    set probe [list $middle [expr {$y1 + 1}]]
+                    set piece [list [expr {$x0 - $widen}] $y1 [expr {$x1 + $widen}] [expr {$y1 + $reach}]]
+                }
+            }
+            lassign $probe px py
+            if {![dict exists $region [list [expr {$px / 2000}] [expr {$py / 2000}]]]} continue
+
+            # An end that runs on into more of the net's metal is no line end.
+            set inside 0
+            foreach other $boxes {
+                lassign $other other_layer ox0 oy0 ox1 oy1
+                if {$other_layer eq $layer && $px >= $ox0 && $px <= $ox1 && $py >= $oy0 && $py <= $oy1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} continue
+
+            lassign $piece cx0 cy0 cx1 cy1
+            set spacing [$layer getSpacing]
+            set blocked 0
+            foreach keep [dict get [dict merge [dict create [$layer getName] {}] $clear] [$layer getName]] {
+                lassign $keep kx0 ky0 kx1 ky1
+                if {$kx0 < $cx1 + $spacing && $kx1 > $cx0 - $spacing && $ky0 < $cy1 + $spacing && $ky1 > $cy0 - $spacing} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} continue
+            lappend pieces [list $layer {*}$piece]
+        }
+    }
+    return $pieces
 }
 
 # The router reads the guides of special nets too, and stops (DRT-0218) where they reach no
@@ -212,12 +331,23 @@ proc clear_pin_access {} {
     }
 }
 
-# Returns the names of the nets routed: the given ones and those without a wire.
+# Returns the names of the nets routed: the given ones and those without a wire. With
+# -keep_outs CLEAR, the held line ends get keep-outs (held_keep_outs), CLEAR being a dict of
+# layer name to boxes that they must keep clear of.
 proc route_changed_nets {nets args} {
     set block [ord::get_db_block]
+    set keep_outs [expr {[lsearch -exact $args -keep_outs] >= 0}]
+    if {$keep_outs} {
+        set position [lsearch -exact $args -keep_outs]
+        set clear [lindex $args $position+1]
+        set args [lreplace $args $position $position+1]
+        set region [region_buckets $nets]
+    }
     set routed {}
     foreach net $nets { dict set routed [$net getName] 1 }
     set held {}
+    set pieces 0
+    set pieced_nets 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
         if {[$net getWire] eq "NULL"} {
@@ -226,9 +356,18 @@ proc route_changed_nets {nets args} {
         }
         set guides [net_guides $net]
         $net clearGuides
-        lappend held $net {*}[hold_net $net] $guides
+        set shapes [wire_path_shapes [$net getWire]]
+        set net_pieces [expr {$keep_outs ? [held_keep_outs $shapes $region $clear] : {}}]
+        if {[llength $net_pieces] > 0} {
+            incr pieces [llength $net_pieces]
+            incr pieced_nets
+        }
+        lappend held $net {*}[hold_net $net $shapes $net_pieces] $guides
     }
     utl::report "ECO routing: [dict size $routed] nets routed, [expr {[llength $held] / 4}] held as special nets"
+    if {$keep_outs} {
+        utl::report "ECO routing: $pieces keep-out pieces on the line ends of $pieced_nets held nets near the routed nets"
+    }
     # With -no_pin_access the router takes the access points in the database as they stand.
     if {"-no_pin_access" ni $args} { clear_pin_access }
     set failed [catch {detailed_route {*}$args} message]

@@ -1023,60 +1023,63 @@ foreach inst [dict keys $access_insts] {
         if {$name ne [$pin_via getName]} {
             utl::error FLW 995 "[$inst getName]/[[$iterm getMTerm] getName]: base via $name, [$pin_via getName] expected"
         }
-        lappend access_requests [list $iterm M1 [expr {$x - $ox}] [expr {$y - $oy}] $name UP]
+        lappend access_requests [list $iterm M1 [expr {$x - $ox}] [expr {$y - $oy}] $name UP base]
         lappend taken [list $x $y]
     }
     foreach iterm $open {
+        set candidates {}
         set pref [lindex [$iterm getPrefAccessPoints] 0]
         if {$pref ne ""} {
             lassign [$pref getPoint] x y
             set layer [$pref getLayer]
+            lassign $pin_enclosure ex0 ey0 ex1 ey1
+            set enclosure [list [expr {$ox + $x + $ex0}] [expr {$oy + $y + $ey0}] [expr {$ox + $x + $ex1}] [expr {$oy + $y + $ey1}]]
             if {[$layer getName] ne "M1"} {
                 set accesses [lmap direction {NORTH SOUTH EAST WEST UP DOWN} {
                     if {![$pref hasAccess $direction]} continue
                     set direction
                 }]
-                lappend access_requests [list $iterm [$layer getName] $x $y [[up_via $layer] getName] [join $accesses ,]]
-                incr own_points
-                continue
-            }
-            lassign $pin_enclosure ex0 ey0 ex1 ey1
-            set enclosure [list [expr {$ox + $x + $ex0}] [expr {$oy + $y + $ey0}] [expr {$ox + $x + $ex1}] [expr {$oy + $y + $ey1}]]
-            if {[covered $enclosure [iterm_metal $iterm]]} {
-                lappend access_requests [list $iterm M1 $x $y [$pin_via getName] UP]
-                lappend taken [list [expr {$ox + $x}] [expr {$oy + $y}]]
-                incr own_points
-                continue
+                lappend candidates [list [$layer getName] $x $y [[up_via $layer] getName] [join $accesses ,] own]
+            } elseif {[covered $enclosure [iterm_metal $iterm]]} {
+                lappend candidates [list M1 $x $y [$pin_via getName] UP own]
             }
         }
-        # The router may take any of these, so it can step aside from another net's M2 over
-        # the pin, which no test here sees (the first route shorted an output's via to a
-        # held clock wire).
+
+        # Behind the pin's own point, the router may take any of these. flow/respin.py drops
+        # every one whose via comes too close to another net's metal (the first route shorted an
+        # output's via to a held clock wire), and the router can then step aside.
         set known [known_point $iterm]
-        set spots [inside_spots $iterm $taken]
+        if {[catch {inside_spots $iterm $taken} spots]} {
+            if {[llength $candidates] == 0} { error $spots }
+            set spots {}
+        }
         if {$known ne ""} {
             set spots [linsert [lsearch -all -inline -not -exact $spots $known] 0 $known]
-            incr known_used
-        } else {
-            incr new_spots
         }
         foreach spot $spots {
             lassign $spot x y
-            lappend access_requests [list $iterm M1 [expr {$x - $ox}] [expr {$y - $oy}] [$pin_via getName] UP]
+            lappend candidates [list M1 [expr {$x - $ox}] [expr {$y - $oy}] [$pin_via getName] UP [expr {$spot eq $known ? "known" : "spot"}]]
         }
-        lappend taken [lindex $spots 0]
+        switch [lindex $candidates 0 end] {
+            own { incr own_points }
+            known { incr known_used }
+            default { incr new_spots }
+        }
+        foreach candidate $candidates { lappend access_requests [list $iterm {*}$candidate] }
+        lassign [lindex $candidates 0] layer x y
+        if {$layer eq "M1"} { lappend taken [list [expr {$ox + $x}] [expr {$oy + $y}]] }
     }
 }
 dict for {iterm boxes} $changed_pins {
     dict set saved_prefs $iterm [$iterm getPrefAccessPoints]
 }
-set stream [open $::env(RESULTS_DIR)/respin_access.txt w]
+set stream [open $::env(RESULTS_DIR)/respin_access_candidates.txt w]
 foreach request $access_requests {
-    lassign $request iterm layer x y via accesses
-    puts $stream [join [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $layer $x $y $via $accesses] " "]
+    lassign $request iterm layer x y via accesses kind
+    puts $stream [join [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $layer $x $y $via $accesses $kind] " "]
 }
 close $stream
-utl::report "Access points: [llength $access_requests] for [dict size $changed_pins] pins on [dict size $access_insts] instances, [dict size $base_vias] at their base via, $own_points at the access point that pin access gave them, $known_used at one that it gave the same pin of another instance, $new_spots at a place of our own"
+utl::report "Access point candidates: [llength $access_requests] for [dict size $changed_pins] pins on [dict size $access_insts] instances, [dict size $base_vias] at their base via, first choice $own_points at the access point that pin access gave them, $known_used at one that it gave the same pin of another instance, $new_spots at a place of our own"
 
 if {![info exists ::respin_access_driver]} {
     utl::error FLW 994 "The respin routes only under flow/respin.py, which makes the access points"

@@ -1,9 +1,18 @@
 # Route of the respin's changed nets (flow/respin.py, after flow/respin.tcl)
 
-# Access points as flow/respin.py made them
+# Access points as flow/respin.py kept and made them
 # A pin may have several points, the first of which it prefers.
+set access_requests {}
+set stream [open $::env(RESULTS_DIR)/respin_access.txt]
+while {[gets $stream line] >= 0} {
+    # Split, not read as a list, since instance names carry backslashes.
+    lassign [split $line " "] inst_name pin layer x y via accesses kind
+    lappend access_requests [list [[$block findInst $inst_name] findITerm $pin] $layer $x $y $via $accesses]
+}
+close $stream
 set access_points {}
 set preferred {}
+set clear {}
 foreach request $access_requests {
     lassign $request iterm layer x y via accesses
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -14,9 +23,15 @@ foreach request $access_requests {
         utl::error FLW 994 "$name: access point not made as requested ($layer $x $y)"
     }
     dict set preferred $iterm 1
+    lassign [[$iterm getInst] getLocation] ox oy
     if {$layer eq "M1"} {
-        lassign [[$iterm getInst] getLocation] ox oy
         dict set access_points [list [expr {$ox + $x}] [expr {$oy + $y}]] $name
+    }
+    foreach box [[$tech findVia $via] getBoxes] {
+        set via_layer [$box getTechLayer]
+        if {[$via_layer getType] ne "ROUTING" || [$via_layer getRoutingLevel] < 2} continue
+        dict lappend clear [$via_layer getName] [list [expr {$ox + $x + [$box xMin]}] [expr {$oy + $y + [$box yMin]}] \
+            [expr {$ox + $x + [$box xMax]}] [expr {$oy + $y + [$box yMax]}]]
     }
 }
 
@@ -26,18 +41,30 @@ if {[info procs route_changed_nets] eq ""} {
 }
 set drc_file $::env(REPORTS_DIR)/respin_drc.rpt
 file delete $drc_file
-# The route stops after a few passes, since a violation that the fixed access points leave can't
-# be repaired by more of them.
-route_changed_nets $changed -output_drc $drc_file -verbose 1 -no_pin_access -droute_end_iter 6 -drc_report_iter_step 1
 
-# The base's access points back on every pin, and the respin's own removed
+# Under openroad -python the router works on one thread unless the count is set once the
+# database is loaded (run r22), whatever -threads said.
+set_thread_count $::env(NUM_CORES)
+
+# The route stops after a few passes, since a violation that the fixed access points leave can't
+# be repaired by more of them. The held line ends get keep-outs for the corner and end-of-line
+# rules, which the router does not check against held metal.
+set routed [route_changed_nets $changed -keep_outs $clear -output_drc $drc_file -verbose 1 -no_pin_access \
+    -droute_end_iter 6 -drc_report_iter_step 1]
+write_name_list $::env(REPORTS_DIR)/respin_routed_nets.txt $routed
+
+# The base's access points back on every pin, and the respin's own removed, the pins' further
+# candidates too
+set respin_indices {}
 dict for {iterm points} $saved_prefs {
-    set made [$iterm getPrefAccessPoints]
+    dict set respin_indices [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getPinAccessIdx] [[$iterm getInst] getMaster]
     $iterm clearPrefAccessPoints
     foreach point $points { $iterm setAccessPoint [$point getMPin] $point }
-    foreach point $made { odb::dbAccessPoint_destroy $point }
 }
 dict for {inst index} $saved_access { $inst setPinAccessIdx $index }
+dict for {name indices} $respin_indices {
+    dict for {index master} $indices { $master clearPinAccess $index }
+}
 
 set violations 0
 if {[file exists $drc_file]} {
