@@ -190,15 +190,20 @@ proc hold_net {net shapes keep_outs} {
 # spacing asks. The pieces go with the special wires after the route. A piece that would
 # reach within spacing of a box in clear (the fixed access vias of the routed pins) is left
 # out, since the router could not step away from it.
+# The region is kept to squares of 1 um that lie within 0.5 um of a routed net's guide, since
+# every piece also bars a little legal room.
 set ::keep_out_reach 20
 set ::keep_out_widen 2
+set ::keep_out_square 1000
 proc region_buckets {nets} {
+    set square $::keep_out_square
+    set margin [expr {$square / 2}]
     set buckets {}
     foreach net $nets {
         foreach guide [$net getGuides] {
             set box [$guide getBox]
-            for {set i [expr {([$box xMin] - 1000) / 2000}]} {$i <= ([$box xMax] + 1000) / 2000} {incr i} {
-                for {set j [expr {([$box yMin] - 1000) / 2000}]} {$j <= ([$box yMax] + 1000) / 2000} {incr j} {
+            for {set i [expr {([$box xMin] - $margin) / $square}]} {$i <= ([$box xMax] + $margin) / $square} {incr i} {
+                for {set j [expr {([$box yMin] - $margin) / $square}]} {$j <= ([$box yMax] + $margin) / $square} {incr j} {
                     dict set buckets [list $i $j] 1
                 }
             }
@@ -207,6 +212,7 @@ proc region_buckets {nets} {
     return $buckets
 }
 proc held_keep_outs {shapes region clear} {
+    set square $::keep_out_square
     set near 0
     foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {
@@ -215,8 +221,8 @@ proc held_keep_outs {shapes region clear} {
         } else {
             lassign [lrange $shape 2 5] x0 y0 x1 y1
         }
-        if {[dict exists $region [list [expr {$x0 / 2000}] [expr {$y0 / 2000}]]]
-            || [dict exists $region [list [expr {$x1 / 2000}] [expr {$y1 / 2000}]]]} {
+        if {[dict exists $region [list [expr {$x0 / $square}] [expr {$y0 / $square}]]]
+            || [dict exists $region [list [expr {$x1 / $square}] [expr {$y1 / $square}]]]} {
             set near 1
             break
         }
@@ -263,7 +269,7 @@ proc held_keep_outs {shapes region clear} {
                 }
             }
             lassign $probe px py
-            if {![dict exists $region [list [expr {$px / 2000}] [expr {$py / 2000}]]]} continue
+            if {![dict exists $region [list [expr {$px / $square}] [expr {$py / $square}]]]} continue
 
             # An end that runs on into more of the net's metal is no line end.
             set inside 0
