@@ -180,20 +180,22 @@ proc hold_net {net shapes keep_outs} {
 }
 
 # Keep-outs of the held line ends
-# The router takes the held wires as fixed metal, but checks neither corner spacing nor the
-# end-of-line rules against them (runs r17 and r18: new corner and end-of-line markers that
+# The router takes the held wires as fixed metal, but checks corner spacing against them not at
+# all, and end-of-line rules not fully (runs r17 and r18: new corner and end-of-line markers that
 # only a check in a fresh process finds). So each line end of a held net above M1, near the
-# routed nets' guides, gets a stand-in piece in its special wire for the route: 20 nm beyond
-# the end, the corner spacing of M2 to M7, and 2 nm wider than the wire on each side. The
-# router's plain spacing check then keeps new metal on the next track out of the corner's
-# reach, and new metal on the same track 38 nm from the end, over the 31 nm that end-to-end
-# spacing asks. The pieces go with the special wires after the route. A piece that would
-# reach within spacing of a box in clear (the fixed access vias of the routed pins) is left
-# out, since the router could not step away from it.
+# routed nets' guides, gets a stand-in piece in its special wire for the route, 26 nm beyond the
+# end and 4 nm wider than the wire on each side. The router's plain spacing check then keeps new
+# metal on the next track out of the 20 nm corner reach of that end, and new metal on the same
+# track 44 nm from it, over the 31 nm that end-to-end spacing asks. Both sides of a piece exceed
+# the 25 nm end-of-line width, so that no edge of a piece is a line end of its own: pieces of
+# 20 by 22 nm were, and their keep-outs left 162 violations after four passes (run r22). The
+# pieces go with the special wires after the route. A piece that would reach within spacing of
+# a box in clear (the fixed access vias of the routed pins) is left out, since the router could
+# not step away from it.
 # The region is kept to squares of 1 um that lie within 0.5 um of a routed net's guide, since
 # every piece also bars a little legal room.
-set ::keep_out_reach 20
-set ::keep_out_widen 2
+set ::keep_out_reach 26
+set ::keep_out_widen 4
 set ::keep_out_square 1000
 proc region_buckets {nets} {
     set square $::keep_out_square
