@@ -189,11 +189,12 @@ foreach key $new {
 }
 set named [dict keys $named]
 if {[llength $new] > 0 && $pass == 1} {
-    lappend lines "Pass 1: held nets that new markers name, to be routed again with the round's nets: [expr {$named eq "" ? "none" : $named}]"
+    lappend lines "Pass 1: held nets that new markers name: [expr {$named eq "" ? "none" : $named}]"
 }
 set stream [open ${stem}_drc_check.rpt [expr {$pass == 1 ? "w" : "a"}]]
+# The logger reads braces as format fields, and escaped net names come braced.
 foreach line $lines {
-    utl::report $line
+    utl::report [string map {\{ "" \} ""} $line]
     puts $stream $line
 }
 close $stream
@@ -201,12 +202,9 @@ close $stream
 if {$unresolved > 0} {
     utl::error FLW 953 "$unresolved new markers touch no signal net, so no route can clear them"
 }
+write_name_list ${stem}_drc_new$pass.txt [lmap key $new { lrange $key 0 2 }]
 if {[llength $new] > 0 && $pass == 2} {
     utl::error FLW 954 "[llength $new] new markers remain after the second route"
-}
-# The respin routes no held net again, so any new marker stops it.
-if {[llength $new] > 0 && [info exists ::env(ECO_DRC_FINAL)] && $::env(ECO_DRC_FINAL)} {
-    utl::error FLW 959 "[llength $new] new markers against the input, and no second route may move held nets"
 }
 if {[llength $new] > 0} {
     write_name_list [routed_nets_file 2] [concat $routed $named]

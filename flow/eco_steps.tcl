@@ -180,34 +180,34 @@ proc hold_net {net shapes keep_outs} {
 }
 
 # Keep-outs of the held line ends
-# The router takes the held wires as fixed metal, but checks corner spacing against them not at
-# all, and end-of-line rules not fully (runs r17 and r18: new corner and end-of-line markers that
-# only a check in a fresh process finds). So each line end of a held net above M1, near the
-# routed nets' guides, gets a stand-in piece in its special wire for the route, 26 nm beyond the
-# end and 4 nm wider than the wire on each side. The router's plain spacing check then keeps new
-# metal on the next track out of the 20 nm corner reach of that end, and new metal on the same
-# track 44 nm from it, over the 31 nm that end-to-end spacing asks. Both sides of a piece exceed
-# the 25 nm end-of-line width, so that no edge of a piece is a line end of its own: pieces of
-# 20 by 22 nm were, and their keep-outs left 162 violations after four passes (run r22). The
-# pieces go with the special wires after the route. A piece that would reach within spacing of
-# a box in clear (the fixed access vias of the routed pins) is left out, since the router could
-# not step away from it.
-# The region is kept to squares of 1 um that lie within 0.5 um of a routed net's guide, since
-# every piece also bars a little legal room.
+# The router takes the held wires as fixed metal, but does not check corner spacing against
+# them, nor all of the end-of-line rules (runs r17 and r18: new corner and end-of-line markers
+# that only a check in a fresh process finds). For a second route, each line end of a held net
+# above M1 in a given region (around such markers) gets a stand-in piece in its special wire,
+# 26 nm beyond the end and 4 nm wider than the wire on each side. The router's plain spacing
+# check then keeps new metal on the next track out of the 20 nm corner reach of that end, and
+# new metal on the same track 44 nm from it, over the 31 nm that end-to-end spacing asks. Both
+# sides of a piece exceed the 25 nm end-of-line width, so that no edge of a piece is a line end
+# of its own. The pieces go with the special wires after the route. A piece that would reach
+# within spacing of a box in clear (the fixed access vias of the routed pins) is left out,
+# since the router could not step away from it.
+# Pieces on every held line end within 0.5 um of the changed nets' guides (90,749 on the
+# respin) left 88 violations or more after six passes (run r22), most of them spacing and
+# end-of-line keep-outs against the pieces, so they go only where a marker asks for them.
+# The region is a set of squares of 1 um around the given boxes (x0 y0 x1 y1), each widened by
+# half a square.
 set ::keep_out_reach 26
 set ::keep_out_widen 4
 set ::keep_out_square 1000
-proc region_buckets {nets} {
+proc keep_out_region {boxes} {
     set square $::keep_out_square
     set margin [expr {$square / 2}]
     set buckets {}
-    foreach net $nets {
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            for {set i [expr {([$box xMin] - $margin) / $square}]} {$i <= ([$box xMax] + $margin) / $square} {incr i} {
-                for {set j [expr {([$box yMin] - $margin) / $square}]} {$j <= ([$box yMax] + $margin) / $square} {incr j} {
-                    dict set buckets [list $i $j] 1
-                }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set i [expr {($x0 - $margin) / $square}]} {$i <= ($x1 + $margin) / $square} {incr i} {
+            for {set j [expr {($y0 - $margin) / $square}]} {$j <= ($y1 + $margin) / $square} {incr j} {
+                dict set buckets [list $i $j] 1
             }
         }
     }
@@ -340,16 +340,17 @@ proc clear_pin_access {} {
 }
 
 # Returns the names of the nets routed: the given ones and those without a wire. With
-# -keep_outs CLEAR, the held line ends get keep-outs (held_keep_outs), CLEAR being a dict of
-# layer name to boxes that they must keep clear of.
+# -keep_outs {REGION CLEAR}, the held line ends in REGION (squares from keep_out_region) get
+# keep-outs (held_keep_outs), CLEAR being a dict of layer name to boxes that they must keep
+# clear of.
 proc route_changed_nets {nets args} {
     set block [ord::get_db_block]
     set keep_outs [expr {[lsearch -exact $args -keep_outs] >= 0}]
     if {$keep_outs} {
         set position [lsearch -exact $args -keep_outs]
-        set clear [lindex $args $position+1]
+        lassign [lindex $args $position+1] region clear
         set args [lreplace $args $position $position+1]
-        set region [region_buckets $nets]
+        set keep_outs [expr {[dict size $region] > 0}]
     }
     set routed {}
     foreach net $nets { dict set routed [$net getName] 1 }

@@ -46,12 +46,25 @@ file delete $drc_file
 # database is loaded (run r22), whatever -threads said.
 set_thread_count $::env(NUM_CORES)
 
+# Second route: keep-outs on the held line ends around the new markers of the region check
+set pass [expr {[info exists ::env(RESPIN_PASS)] ? $::env(RESPIN_PASS) : 1}]
+set marker_boxes {}
+if {$pass == 2} {
+    foreach marker [read_name_list $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc_new1.txt] {
+        lassign $marker kind layer box
+        if {![regexp {^\((-?[0-9.]+), (-?[0-9.]+)\) - \((-?[0-9.]+), (-?[0-9.]+)\)$} $box -> x0 y0 x1 y1]} {
+            utl::error FLW 997 "Marker box '$box' not understood"
+        }
+        lappend marker_boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+    }
+    utl::report "Second route: keep-outs around [llength $marker_boxes] new markers of the first route's region check"
+}
+
 # The route stops after a few passes, since a violation that the fixed access points leave can't
-# be repaired by more of them. The held line ends get keep-outs for the corner and end-of-line
-# rules, which the router does not check against held metal.
-set routed [route_changed_nets $changed -keep_outs $clear -output_drc $drc_file -verbose 1 -no_pin_access \
-    -droute_end_iter 6 -drc_report_iter_step 1]
-write_name_list $::env(REPORTS_DIR)/respin_routed_nets.txt $routed
+# be repaired by more of them.
+set routed [route_changed_nets $changed -keep_outs [list [keep_out_region $marker_boxes] $clear] \
+    -output_drc $drc_file -verbose 1 -no_pin_access -droute_end_iter 6 -drc_report_iter_step 1]
+write_name_list [routed_nets_file $pass] $routed
 
 # The base's access points back on every pin, and the respin's own removed, the pins' further
 # candidates too
