@@ -191,14 +191,16 @@ proc hold_net {net shapes keep_outs} {
 # of its own. The pieces go with the special wires after the route. A piece that would reach
 # within spacing of a box in clear (the fixed access vias of the routed pins) is left out,
 # since the router could not step away from it.
-# Pieces on every held line end within 0.5 um of the changed nets' guides (90,749 on the
-# respin) left 88 violations or more after six passes (run r22), most of them spacing and
-# end-of-line keep-outs against the pieces, so they go only where a marker asks for them.
-# The region is a set of squares of 1 um around the given boxes (x0 y0 x1 y1), each widened by
-# half a square.
+# Pieces bar legal room, and the router checks the end-of-line keep-outs of its own line ends
+# against their corners. On every held line end within 0.5 um of the changed nets' guides
+# (90,749 pieces on the respin) they left 83 violations after six passes, and on those within
+# 0.5 um of 16 markers (3,980 pieces) still 12 (run r22), so they go only to the line ends
+# within about 0.1 um of a marker.
+# The region is a set of squares of 0.1 um around the given boxes (x0 y0 x1 y1), each widened
+# by half a square.
 set ::keep_out_reach 26
 set ::keep_out_widen 4
-set ::keep_out_square 1000
+set ::keep_out_square 100
 proc keep_out_region {boxes} {
     set square $::keep_out_square
     set margin [expr {$square / 2}]
