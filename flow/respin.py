@@ -20,7 +20,7 @@ def source(script):
 
 
 def stop(code, message):
-    design.evalTclString(f"utl::report {{[ERROR FLW-{code}] {message}}}")
+    design.evalTclString(f"utl::report {{[ERROR FLW-{code:04d}] {message}}}")
     sys.exit(1)
 
 

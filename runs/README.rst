@@ -332,3 +332,21 @@ before r16 did not record them.
      - check about 11 min a side and pass, second route 21 min, 4 threads
      - 12.7 GB (second route)
      - r20_eco_drc.rst
+   * - r22
+     - r16's final database (a15bf05), respin at 3c93603 (two routes)
+       and 1324fce (second route alone), 3 threads
+     - respin route on checked access points: first route 0 router
+       violations, 398 of 398 base VIA12 in place, M1 as the base's; region
+       check 16 new markers, so a second route with keep-outs on held line
+       ends, 9 router violations after five passes (killed by the memory
+       limit in its last)
+     - +5.6 (extracted first route; mode select 284.6)
+     - 0.0
+     - +5.2 ps at FF (extracted first route)
+     - not reported (incremental)
+     - router 0, then 9; region check 16 new (12 corner, 4 end-of-line)
+     - as r16
+     - first route stage 19 min 51 s, check 11 min a side, second route
+       23 min until killed
+     - 12.4 GB (router, first route), 14.7 GB (second route)
+     - r22_respin_route.rst

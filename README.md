@@ -89,8 +89,13 @@ XOR of a GDS streamed from that route's rejected database passes (every
 difference on V1 and above). It
 is not clean, though: one new via shorts to a held `ring_clk` wire on M2,
 and a region check finds 14 corner and end-of-line markers against held
-nets that the router does not report, so `make respin` stops (FLW-0992)
-and no accepted respin database, final GDS or sign-off exists. Equivalence of the dry
+nets that the router does not report. Run r22 (`runs/r22_respin_route.rst`)
+keeps access vias clear of other nets' metal, routes on three threads and
+checks the region as a step of `make respin`: its first route has no router
+violation and keeps M1, but the check finds 16 new corner and end-of-line
+markers, and a second route with keep-outs on the held line ends around
+them still leaves 9 router violations at three places. So no accepted
+respin database, final GDS or sign-off exists. Equivalence of the dry
 run's netlist against the patched RTL's synthesis proves every register
 of both changes but leaves 29 CRC registers of the hasher undecided,
 because flat synthesis maps that unchanged logic differently once the
@@ -174,9 +179,9 @@ The respin `rustaq_rc_b`, so far (no routed database, so no sign-off):
 | Function of the patched RTL | bench, coverage and mutants as the base | pass: bench 16 of 16 items, 99.6% / 98.6%, mutants 29 of 30 (27 of 30 by the main bench alone), control 20 of 20 | `signoff run signoff/rustaq_rc_b.toml --only lock,design,bench,coverage,mutants` on aac77dd |
 | Cells | none added, removed or moved | none (227,516 before and after; 14 spares and 2 loads reconnected) | r18 dry run on r16's final database |
 | New flip-flop | a spare on an ungated `ring_clk` leaf and scan chain, chains within 5% | `spare_86_flop_0` on `clknet_leaf_72_ring_clk_regs`, chain 13; chains 1,062 to 1,063 | r18 dry run |
-| Mode select setup at SS | no negative slack | +269.3 ps on global-route estimates of the changed nets (trial on r14, extracted: +280.5 ps) | r18 dry run |
+| Mode select setup at SS | no negative slack | +269.3 ps on global-route estimates of the changed nets (trial on r14, extracted: +280.5 ps); +284.6 ps extracted on r22's first route, which the region check rejected | r18 dry run, r22 |
 | Device layers and M1 | unchanged | unchanged; layout XOR passes on V1 and above | r18 route (not clean), GDS written from its rejected database |
-| Detailed route of the changed nets | no violation | 1 short on M2, and 14 region-check markers the router does not report | r18 route |
+| Detailed route of the changed nets | no violation | first route 0 router violations on 3 threads (8 min 58 s), but 16 new region-check markers (12 corners, 4 end-of-line); second route with keep-outs around them 9 router violations after five passes; not clean (r18: 1 short on M2 and 14 markers) | r22 |
 | Equivalence to the patched RTL | proved | every register of both changes proved; 29 hasher CRC registers undecided | r18 dry run's netlist, scratch sign-off configuration |
 
 Using the repository
@@ -197,7 +202,7 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make final`, `make views` | final report and GDS, then the hand-off views in `build/rustaq_rc/views/base` (GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner, SDC for each mode, spare-cell map); `FLOW_VARIANT=respin` writes the respin's in `build/rustaq_rc/views/respin` |
 | `make layout-xor` | XOR of the respin's GDS against the base's (`BASE_GDS`, `RESPIN_GDS`) layer by layer, which passes only when every difference lies on V1 and above |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/rustaq_rc.toml` and the project's own checks (`make own-checks`: floorplan, scan, spare and SLVT targets on the final layout, scan shift, four-state reset run, idle power); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make respin`, `make respin-final` | the metal-only respin rustaq_rc_b as `FLOW_VARIANT=respin`: the base's final database (`BASE_RESULTS`) copied and extracted, both late changes from spare cells and tie nets only with the cells, clock leaf, scan chains and V1 enclosures checked, the changed nets routed again (`flow/respin.tcl`), then the final report and GDS; `make respin-dry-run` stops after the global route and times the change on estimates; `make respin-synth` synthesizes the patched tree for equivalence |
+| `make respin`, `make respin-final` | the metal-only respin rustaq_rc_b as `FLOW_VARIANT=respin`: the base's final database (`BASE_RESULTS`) copied and extracted, both late changes from spare cells and tie nets only with the cells, clock leaf, scan chains and V1 enclosures checked, the changed nets routed again on access points clear of other nets' metal (`flow/respin.py`), the route checked around them against the base in processes of their own, with a second route where new markers appear and a stop where any remain, then the final report and GDS; `make respin-dry-run` stops after the global route and times the change on estimates; `make respin-synth` synthesizes the patched tree for equivalence |
 | `make cases` | rewrites `tests/cases` from the reference model |
 | `make unit-sizes` | cells, flip-flops and area of each unit (Yosys, ASAP7 RVT at SS) |
 
