@@ -191,11 +191,12 @@ foreach key $new {
 }
 set named [dict keys $named]
 if {[llength $new] > 0 && $pass < $last_pass} {
-    lappend lines "Pass $pass: held nets that new markers name, to be routed again with the pass's nets: [expr {$named eq "" ? "none" : $named}]"
+    lappend lines "Pass $pass: held nets that new markers name: [expr {$named eq "" ? "none" : $named}]"
 }
 set stream [open ${stem}_drc_check.rpt [expr {$pass == 1 ? "w" : "a"}]]
+# The logger reads braces as format fields, and escaped net names come braced.
 foreach line $lines {
-    utl::report $line
+    utl::report [string map {\{ "" \} ""} $line]
     puts $stream $line
 }
 close $stream
@@ -203,6 +204,7 @@ close $stream
 if {$unresolved > 0} {
     utl::error FLW 953 "$unresolved new markers touch no signal net, so no route can clear them"
 }
+write_name_list ${stem}_drc_new$pass.txt [lmap key $new { lrange $key 0 2 }]
 if {[llength $new] > 0 && $pass == $last_pass} {
     utl::error FLW 954 "[llength $new] new markers remain after route $pass, the last"
 }
