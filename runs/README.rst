@@ -332,6 +332,21 @@ before r16 did not record them.
      - check about 11 min a side and pass, second route 21 min, 4 threads
      - 12.7 GB (second route)
      - r20_eco_drc.rst
+   * - r22
+     - 435d5d1, synthesis only, both revisions
+     - synthesis with the hasher mapped on its own, then equivalence of the
+       base's netlist against the patched RTL's in a scratch sign-off
+       configuration: only the two changes' 22 registers differ, 0
+       undecided (flat synthesis: 32 undecided)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 16,830.8 (synthesis, base)
+     - synthesis 4 min 11 s a revision, equivalence 197 s
+     - 0.6 GB (synthesis)
+     - r22_hasher_synthesis.rst
    * - r23
      - r16's final database (a15bf05), respin at 3c93603 (two routes)
        and 1324fce (second route alone), 3 threads
