@@ -40,7 +40,16 @@ README and in the targets table comes from r16, made with the files of
 8fe5074.
 
 Since then the base flow has changed, so `make signoff` of this commit
-would not rebuild r16's layout, and it has not been run:
+would not rebuild r16's layout. Run r21 (`runs/r21_release_run.rst`) is
+the first whole run of the changed flow, `make signoff` in a fresh clone
+on an empty `build/`, started at 351ccff and restarted twice between
+stages with later files (the routing stages with jemalloc from 4cfc62a,
+the ECO stage from e79ad0b). It reached the routed database in 4 h 15 min
+(r16: 5 h 21 min), with placement byte for byte as r16's, 0 global-route
+overflow, and a detailed route of 2 h 31 min at a peak of 33.8 GB (r16:
+3 h 58 min, 39.6 GB) whose 20 markers left after pass 3 went in one pass.
+Its ECO stage had not finished when this README was written, so r21 has
+no sign-off yet. The changes since r16:
 
 - The die and core are given in `flow/config.mk` (6294c4c). The
   floorplan database comes out byte for byte as r16's, and the die reads
@@ -66,9 +75,21 @@ would not rebuild r16's layout, and it has not been run:
   SS (r16: -24.5 ps), to be closed by the routed ECO round, and the 30 ps
   hold margin costs about 10,000 delay cells (+6.8% cell area).
 
+- Synthesis maps the hasher as a module of its own (r22), for the
+  respin's equivalence; r21 was started before it and is flat.
+- The stages that route run with jemalloc (4cfc62a). ECO rounds 2 to 4
+  take their input as it is when the round before routed nothing, and a
+  round that routed nothing skips its region check (eb17d13). The
+  region check runs up to three passes, each routing again the last
+  pass's nets with the held nets that its new markers name (00d7061).
+  Neither ECO change had finished a run when this was written (r21's ECO
+  stage uses them).
+- `make signoff` goes on to the respin (`make respin-signoff`, fa48999).
+
 What the open work asks of the base and is not done: one `make signoff`
-from an empty `build/` to SIGNOFF PASS in at most one ECO round within
-five hours, and +10 ps of hold at FF in the signed-off layout.
+from an empty `build/`, left alone, to SIGNOFF PASS in at most one ECO
+round within five hours, and +10 ps of hold at FF in the signed-off
+layout.
 
 Respin. Both late changes are patches in `eco/rustaq_rc_b`, which `make
 respin-tree` applies to a copy of the tree: the RTL and the interface
