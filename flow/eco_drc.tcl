@@ -117,7 +117,8 @@ foreach net [$block getNets] { $net clearGuides }
 # Boxes around the routed nets, 2 um margin
 # The output side makes them from the nets' wires and the input side reads them, so both
 # databases are checked in exactly the same boxes.
-set routed [read_name_list [routed_nets_file $pass]]
+# The round writes its list before it renames nets that share a buffer's name.
+set routed [lmap name [read_name_list [routed_nets_file $pass]] { renamed_net_name $name }]
 set boxes_file ${stem}_drc_boxes$pass.txt
 if {$side eq "after"} {
     set margin [expr {2 * $dbu}]

@@ -20,8 +20,8 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set round_nets [read_name_list [routed_nets_file 1]]
-set names [read_name_list [routed_nets_file $pass]]
+set round_nets [lmap name [read_name_list [routed_nets_file 1]] { renamed_net_name $name }]
+set names [lmap name [read_name_list [routed_nets_file $pass]] { renamed_net_name $name }]
 set extra [lrange $names [llength $round_nets] end]
 if {[lrange $names 0 [expr {[llength $round_nets] - 1}]] ne $round_nets} {
     utl::error FLW 947 "[routed_nets_file $pass] does not begin with the round's routed nets"

@@ -17,3 +17,13 @@ proc rename_clashing_nets {} {
     }
     utl::report "Nets renamed apart from instances of the same name: $renamed"
 }
+
+# A net's name as rename_clashing_nets leaves it, for name lists written before the renaming
+proc renamed_net_name {name} {
+    set block [ord::get_db_block]
+    if {[$block findNet $name] eq "NULL" && [$block findInst $name] ne "NULL"
+        && [$block findNet ${name}_net] ne "NULL"} {
+        return ${name}_net
+    }
+    return $name
+}
