@@ -332,6 +332,25 @@ before r16 did not record them.
      - check about 11 min a side and pass, second route 21 min, 4 threads
      - 12.7 GB (second route)
      - r20_eco_drc.rst
+   * - r21
+     - 351ccff, restarted with 4cfc62a's Makefile at the route stage and
+       e79ad0b's files at the ECO stage (synthesis script of 351ccff), 12
+       threads
+     - ``make signoff`` from an empty build folder: through detailed
+       routing, then ECO round 1 (31 nets changed, 87 routed, 0 router
+       violations); its region check found 8 new corner markers, then 3
+       after the second route; stopped in the third route
+     - +4.9 on the routed extraction before any edit, +7.7 after ECO
+       round 1 (the ECO's extraction)
+     - 0.0
+     - +13.2 ps, then +10.0 ps with the port budgets at each corner's
+       mean, +9.9 ps after ECO round 1 (FF)
+     - 0
+     - route 0 (passes 24,047, 2,184, 1,237, 20, 0)
+     - 16,141 (global route)
+     - 4 h 15 min to the routed database (route 2 h 38 min)
+     - 33.0 GB (detailed route)
+     - r21_release_run.rst
    * - r22
      - 435d5d1, synthesis only, both revisions
      - synthesis with the hasher mapped on its own, then equivalence of the

@@ -141,3 +141,84 @@ of the 86 minutes each saved is not known.
 The picture is r21's routed database (``5_route.odb``) drawn by
 ``scripts/placement_picture.py --clock``: ``runs/r21_route_units.png``.
 Its unit placement and clock structure look as r16's do.
+
+ECO stage
+---------
+
+The ECO's own extraction of the routed database, before any edit, read
+setup +4.9 ps at SS with no negative endpoint and hold +13.2 ps, and
++10.0 ps once the port budgets were moved to each corner's mean arrival
+(722 budgets of ``clk`` by +9.5 ps at FF and +16.5 ps at SS, 196 of
+``ring_clk``). Three clock nets had register pins over the 62 ps slew bar
+at SS (worst 70.3 ps). Round 1 changed 31 nets and routed 87 (the nets
+without wires among them), 0 violations after four router passes
+(102, 11, 1, 0):
+
+.. code-block:: text
+
+   Routed: setup 4.9 ps (TNS 0.0 ps), hold 13.2 ps
+   Port budgets at each corner's mean: setup 4.9 ps (TNS 0.0 ps), hold 10.0 ps
+   Clock-pin slew at SS: 3 nets with pins over 62.0 ps, worst 70.3 ps
+   Repaired, extracted parasitics and unrouted new nets: setup 7.8 ps (TNS 0.0 ps), hold 10.0 ps
+   ECO: 31 nets to route again
+   ECO routing: 87 nets routed, 107147 held as special nets
+   After the ECO: setup 7.7 ps (TNS 0.0 ps), hold 9.9 ps
+
+The region check then stopped at once:
+
+.. code-block:: text
+
+   [ERROR FLW-0951] routed net clknet_leaf_9_clk_regs_slew is not in 5_4_eco.odb
+
+The round writes its list of routed nets before ``rename_clashing_nets``
+gives a new slew buffer's net the suffix ``_net`` (a buffer and its
+output net may not share a name in the netlist), and r20's check had run
+only on a round without a new clock buffer. 9de4e48 reads the lists
+through the same renaming. With it, the check was run again on the
+round's database from the same Makefile recipe (``flow/eco_drc.tcl`` of
+9de4e48, the database moved back from ``5_4_eco_drc_failed.odb``), and
+took about 10 minutes for both sides on 12 threads:
+
+.. code-block:: text
+
+   ECO region check, pass 1, after: 5_4_eco.odb, 87 routed nets, 31 boxes
+   ECO region check, pass 1, before: 5_route.odb, 87 routed nets, 31 boxes
+   Pass 1: markers before 286, after 294, new 8, gone 0
+   ECO route 2: 87 nets of the round and 9 held nets named by new markers
+
+The 8 new markers are corner spacing (six on M3, one each on M2 and
+M4) between a routed net and a held one. The 286 markers that the check
+finds in the routed database itself, in the same boxes, are ones the
+router's own count (0) leaves out; whether the sign-off deck counts any
+of them was not checked.
+
+The second route (95 nets, 0 router violations after 106, 11, 1) and
+its check:
+
+.. code-block:: text
+
+   ECO region check, pass 2, after: 5_4_eco.odb, 95 routed nets, 39 boxes
+   Pass 2: markers before 294, after 297, new 3, gone 0
+   Pass 2: held nets that new markers name: net12774 _021471_ net15403
+
+Again all three are corner spacing (two on M3, one on M4), each between
+a net that the second route moved and a held neighbour, so the third
+route took 98 nets. It was still running when the session ended, and
+the run stopped there. Each route clears the markers it was given and
+makes fewer new ones (8, then 3), because the router does not see corner
+spacing against held wires (r17, r20); three passes may or may not be
+enough, and nothing here shows which.
+
+Not run or not shown
+--------------------
+
+- ECO rounds 2 to 5, the final report, the GDS, the views, sign-off of
+  either revision and the project's own checks: the run stopped in round
+  1's third route. r21 therefore has no sign-off figure, and the base
+  stays signed off on r16.
+- The run was restarted twice between stages with newer files, so it is
+  not the one-commit, left-alone run that the open work asks for.
+- The region check's pre-existing markers (286 in round 1's boxes of the
+  routed database) against the sign-off deck.
+- The share of the routing speed-up that jemalloc gave, apart from the
+  global-routing adjustments.

@@ -48,8 +48,15 @@ the ECO stage from e79ad0b). It reached the routed database in 4 h 15 min
 (r16: 5 h 21 min), with placement byte for byte as r16's, 0 global-route
 overflow, and a detailed route of 2 h 31 min at a peak of 33.8 GB (r16:
 3 h 58 min, 39.6 GB) whose 20 markers left after pass 3 went in one pass.
-Its ECO stage had not finished when this README was written, so r21 has
-no sign-off yet. The changes since r16:
+On its routed database the ECO's extraction read setup +4.9 ps at SS
+and hold +10.0 ps at FF (port budgets at each corner's mean) before any
+edit. ECO round 1 changed 31 nets (87 routed) and read +7.7 ps and
++9.9 ps after its route. Its region check first stopped on a name that
+the round renames after writing its list (FLW-0951, fixed in 9de4e48),
+then, run again, found 8 new corner-spacing markers against held nets and
+started its second route. That route left 3 new corners (8 before), and
+the third was running when the session ended. The run was stopped with
+the session, so r21 has no sign-off. The changes since r16:
 
 - The die and core are given in `flow/config.mk` (6294c4c). The
   floorplan database comes out byte for byte as r16's, and the die reads
