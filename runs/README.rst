@@ -339,7 +339,8 @@ before r16 did not record them.
      - ``make signoff`` from an empty build folder: through detailed
        routing, then ECO round 1 (31 nets changed, 87 routed, 0 router
        violations); its region check found 8 new corner markers, then 3
-       after the second route; stopped in the third route
+       and 1 after the second and third routes, so the stage stopped
+       (FLW-0954)
      - +4.9 on the routed extraction before any edit, +7.7 after ECO
        round 1 (the ECO's extraction)
      - 0.0

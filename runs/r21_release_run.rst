@@ -203,18 +203,27 @@ its check:
 
 Again all three are corner spacing (two on M3, one on M4), each between
 a net that the second route moved and a held neighbour, so the third
-route took 98 nets. It was still running when the session ended, and
-the run stopped there. Each route clears the markers it was given and
-makes fewer new ones (8, then 3), because the router does not see corner
-spacing against held wires (r17, r20); three passes may or may not be
-enough, and nothing here shows which.
+route took 98 nets (0 router violations after 114, 11, 1), and its check
+was the last:
+
+.. code-block:: text
+
+   Pass 3: markers before 303, after 304, new 1, gone 0
+   Pass 3: new Corner Spacing on M3 at (189.0540, 77.3200) - (189.0720, 77.3230), sources net:net13399 net:net26273
+   [ERROR FLW-0954] 1 new markers remain after route 3, the last
+
+So the stage stops and round 1 leaves no database that make takes
+(``5_4_eco_drc_failed.odb``). Each route clears the markers it was given
+and makes fewer new ones (8, 3, 1), since the router does not see corner
+spacing against held wires (r17, r20). The region check took about 10
+minutes a pass and each route about 10 minutes on 12 threads.
 
 Not run or not shown
 --------------------
 
 - ECO rounds 2 to 5, the final report, the GDS, the views, sign-off of
-  either revision and the project's own checks: the run stopped in round
-  1's third route. r21 therefore has no sign-off figure, and the base
+  either revision and the project's own checks: round 1 stopped at
+  FLW-0954 after its third route. r21 therefore has no sign-off figure, and the base
   stays signed off on r16.
 - The run was restarted twice between stages with newer files, so it is
   not the one-commit, left-alone run that the open work asks for.

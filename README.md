@@ -54,9 +54,9 @@ edit. ECO round 1 changed 31 nets (87 routed) and read +7.7 ps and
 +9.9 ps after its route. Its region check first stopped on a name that
 the round renames after writing its list (FLW-0951, fixed in 9de4e48),
 then, run again, found 8 new corner-spacing markers against held nets and
-started its second route. That route left 3 new corners (8 before), and
-the third was running when the session ended. The run was stopped with
-the session, so r21 has no sign-off. The changes since r16:
+started its second route. The second and third routes left 3 and then
+1 new corner (8 before), and the stage stopped at FLW-0954 after the
+third, its last, so r21 has no ECO output and no sign-off. The changes since r16:
 
 - The die and core are given in `flow/config.mk` (6294c4c). The
   floorplan database comes out byte for byte as r16's, and the die reads
