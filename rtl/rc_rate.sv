@@ -2,14 +2,16 @@
 //
 // The front gives each block its QP from its own session's base QP, row
 // offset and the co-located previous activity, reading the row statistics
-// at the first block of a 64-line row. The back takes each decision
-// through the row estimate, the slice count and the fullness, whose step
-// moves the base QP. A base QP update is held until the next block has
-// taken its QP, and a block takes its QP only once the update of the block
-// two before it is in, so block k always sees exactly the updates of
-// blocks up to k - 2. Everything but the feedback queue runs on the
-// unit's gated clock, which the busy flag keeps open while a block, a
-// feedback correction or the overshoot level is in flight.
+// at the first block of a 64-line row. The front holds one block at a time,
+// so a block that starts while the one before still waits for its QP waits
+// in the start register, with its activity, until that QP has been given.
+// The back takes each decision through the row estimate, the slice count
+// and the fullness, whose step moves the base QP. A base QP update is held
+// until the next block has taken its QP, and a block takes its QP only once
+// the update of the block two before it is in, so block k always sees
+// exactly the updates of blocks up to k - 2. Everything but the feedback
+// queue runs on the unit's gated clock, which the busy flag keeps open
+// while a block, a feedback correction or the overshoot level is in flight.
 
 module rc_rate
   import rc_pkg::*;
@@ -53,10 +55,19 @@ module rc_rate
   logic [SESSIONS-1:0]                     first_frame;
   logic [SESSIONS-1:0]                     front_open;
   logic [SESSIONS-1:0][5:0]                front_open_row;
+  logic [SESSIONS-1:0]                     end_waiting;
   logic [SESSIONS-1:0][ESTIMATE_BITS-1:0]  row_estimate;
   logic [SESSIONS-1:0]                     back_open;
   logic [SESSIONS-1:0][5:0]                back_open_row;
   logic [23:0]                             slice_count;
+
+  // Start register
+  logic        start_waiting;
+  block_info_t start_info;
+  logic        start_take;
+  logic [1:0]  arrived_class;
+  logic        waiting_activity;
+  logic [1:0]  waiting_class;
 
   // Front
   logic        front_busy;
@@ -186,35 +197,57 @@ module rc_rate
     end
   endfunction
 
-  // Block start decode
-  assign start_session = beat_info.session;
-  assign start_row = (beat_info.column == 9'd0) & (beat_info.block_row[2:0] == 3'd0);
-  assign start_restarted_next = restarted[start_session] & ~beat_info.frame_first;
-  assign start_first_next = beat_info.frame_first ? restarted[start_session] : first_frame[start_session];
-
-  // The open row of the previous frame is flushed only when the frame_first
-  // block is decided. When it is the very row being started, the flushed
-  // word has zero actual bits, so the offset is known to be zero without
-  // reading it.
-  assign start_coincident = beat_info.frame_first & front_open[start_session] & (front_open_row[start_session] == 6'd0);
-  assign start_needs_read = start_row & ~start_restarted_next & ~start_first_next & ~start_coincident;
-
-  // Row-start entry
-  // The session's base is selected in the block_start cycle and the row is
-  // added in the next, because beat_info arrives late and with a high
-  // fanout. The extra cycle on the read stays well inside the QP deadline.
+  // Start register
+  // The front takes a block in the cycle after its start, or when the block
+  // before it fires. Blocks start at least 16 cycles apart, so one register
+  // is enough.
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      lookup_valid <= 1'b0;
+      start_waiting <= 1'b0;
     end else begin
-      lookup_valid <= block_start & start_needs_read;
+      start_waiting <= block_start | (start_waiting & ~start_take);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (block_start) begin
+      start_info <= beat_info;
+    end
+  end
+
+  assign start_take = start_waiting & (~front_busy | fire);
+
+  // Block start decode
+  assign start_session = start_info.session;
+  assign start_row = (start_info.column == 9'd0) & (start_info.block_row[2:0] == 3'd0);
+  assign start_restarted_next = restarted[start_session] & ~start_info.frame_first;
+  assign start_first_next = start_info.frame_first ? restarted[start_session] : first_frame[start_session];
+
+  // A row-end write is requested only after its block's decision, so a row
+  // start that follows it closely would read the word before the write.
+  // Both the row that the previous frame left open, which its frame_first
+  // block flushes, and a row-end write not yet requested leave zero actual
+  // bits, so the offset of such a row is zero without a read.
+  assign start_coincident = (end_waiting[start_session] | (start_info.frame_first & front_open[start_session]))
+                          & (front_open_row[start_session] == start_info.block_row[8:3]);
+  assign start_needs_read = start_row & ~start_restarted_next & ~start_first_next & ~start_coincident;
+
+  // Row-start entry
+  // The session's base is selected when the front takes the block and the
+  // row is added in the next cycle. The extra cycle on the read stays well
+  // inside the QP deadline.
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= start_take & start_needs_read;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_take) begin
       lookup_base <= stats_base[start_session];
-      lookup_row <= beat_info.block_row[8:3];
+      lookup_row <= start_info.block_row[8:3];
     end
   end
 
@@ -251,19 +284,21 @@ module rc_rate
       band_done <= 1'b0;
       offset_done <= 1'b0;
     end else begin
-      if (block_start) begin
+      if (start_take) begin
         front_busy <= 1'b1;
       end else if (fire) begin
         front_busy <= 1'b0;
       end
 
-      if (prev_activity_valid) begin
+      if (start_take) begin
+        have_activity <= waiting_activity | prev_activity_valid;
+      end else if (prev_activity_valid & ~start_waiting) begin
         have_activity <= 1'b1;
       end else if (fire) begin
         have_activity <= 1'b0;
       end
 
-      if (block_start) begin
+      if (start_take) begin
         offset_wait <= start_needs_read;
       end else if (offset_done) begin
         offset_wait <= 1'b0;
@@ -279,18 +314,41 @@ module rc_rate
     end
   end
 
+  // Activity class
+  // A block's activity arrives a few cycles after its start, while its start
+  // may still wait, so it is kept beside the start register until the take.
+  always_comb begin
+    if (prev_activity > configuration.activity_high) begin
+      arrived_class = 2'b01;
+    end else if (prev_activity < configuration.activity_low) begin
+      arrived_class = 2'b11;
+    end else begin
+      arrived_class = 2'b00;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (block_start) begin
+    if (reset | start_take) begin
+      waiting_activity <= 1'b0;
+    end else if (prev_activity_valid & start_waiting) begin
+      waiting_activity <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (prev_activity_valid & start_waiting & ~start_take) begin
+      waiting_class <= arrived_class;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (start_take) begin
       front_session <= start_session;
     end
-    if (prev_activity_valid) begin
-      if (prev_activity > configuration.activity_high) begin
-        activity_adjust <= 2'b01;
-      end else if (prev_activity < configuration.activity_low) begin
-        activity_adjust <= 2'b11;
-      end else begin
-        activity_adjust <= 2'b00;
-      end
+    if (start_take & ~prev_activity_valid) begin
+      activity_adjust <= waiting_class;
+    end else if (prev_activity_valid & (start_take | ~start_waiting)) begin
+      activity_adjust <= arrived_class;
     end
   end
 
@@ -331,17 +389,30 @@ module rc_rate
         restarted[s] <= 1'b1;
         first_frame[s] <= 1'b0;
         front_open[s] <= 1'b0;
-      end else if (block_start & (start_session == 4'(s))) begin
+      end else if (start_take & (start_session == 4'(s))) begin
         restarted[s] <= start_restarted_next;
         first_frame[s] <= start_first_next;
-        front_open[s] <= ~(beat_info.row_last & (beat_info.block_row[2:0] == 3'd7));
+        front_open[s] <= ~(start_info.row_last & (start_info.block_row[2:0] == 3'd7));
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (block_start) begin
-      front_open_row[start_session] <= beat_info.block_row[8:3];
+    if (start_take) begin
+      front_open_row[start_session] <= start_info.block_row[8:3];
+    end
+  end
+
+  // Row-end writes not yet requested
+  always_ff @(posedge gated_clk) begin
+    for (int s = 0; s < SESSIONS; s++) begin
+      if (reset | (restart_valid & restart_mask[s])) begin
+        end_waiting[s] <= 1'b0;
+      end else if (start_take & (start_session == 4'(s)) & start_info.row_last & (start_info.block_row[2:0] == 3'd7)) begin
+        end_waiting[s] <= 1'b1;
+      end else if (b_valid & b_select[s] & b_row_end) begin
+        end_waiting[s] <= 1'b0;
+      end
     end
   end
 
@@ -349,7 +420,7 @@ module rc_rate
     for (int s = 0; s < SESSIONS; s++) begin
       if (reset | (restart_valid & restart_mask[s])) begin
         o_table[s] <= 2'b00;
-      end else if (block_start & start_row & ~start_needs_read & (start_session == 4'(s))) begin
+      end else if (start_take & start_row & ~start_needs_read & (start_session == 4'(s))) begin
         o_table[s] <= 2'b00;
       end else if (offset_done & (front_session == 4'(s))) begin
         o_table[s] <= offset_value;
@@ -610,7 +681,7 @@ module rc_rate
       busy <= 1'b0;
     end else begin
       busy <= block_start | prev_activity_valid | decision_valid | restart_valid
-            | front_busy | lookup_valid | band_done | offset_done | qp_valid
+            | start_waiting | waiting_activity | front_busy | lookup_valid | band_done | offset_done | qp_valid
             | update_valid | a_valid | b_valid | end_request | d_check
             | (overshoot_cycles != 6'd0) | overshoot_level | candidate_valid
             | feedback_active | fullness_active | banks_active;
