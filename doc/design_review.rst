@@ -257,10 +257,13 @@ status column says whether the covering test has landed and passed.
        from change 2's spare gates, so it reads 0 after every ring reset.
      - the respin's bench (ring reset alone with the flag set)
    * - T6
-     - Two overshooting slices that close within one ``ring_clk`` period
-       give one overshoot event, because the level never stays low long
-       enough for the ring side to see two edges.
+     - Two overshooting slices that close less than 32 ``clk`` cycles plus
+       one ``ring_clk`` period apart can give one overshoot event, because
+       the second reloads the level before it falls, or the level falls for
+       less than the ring side's synchronizer can see.
      - low
-     - Open. The interface must either give a minimum slice length or the
-       level must be held low between events with a pending count.
+     - None in the RTL. The interface gives the outcome: such slices may
+       count only once in ``OVERSHOOT_COUNT``, and in the respin set
+       ``STATUS.overshoot`` only once. Any slice of three blocks or more
+       closes far enough apart.
      - not covered

@@ -140,6 +140,8 @@ The session and markers are read from the first beat of each block, and
 are ignored on the other 15 beats. Slices are whole block rows of one
 session, so a slice starts at a row start and ends with a block that has
 both slice_last and row_last. A block row holds at most 480 blocks.
+After a restart or a main reset, a session's first block must be a
+frame_first block.
 
 The block keeps its own position counters. The column of a block is 0 for
 the first block after a main reset and for the block after a row_last
@@ -151,12 +153,12 @@ column 0 whose block row is a multiple of 8 starts a 64-line row, and a
 row_last block whose block row is 7 modulo 8 ends one.
 
 ``pix_ready`` is low while the main domain is in reset, until the first
-configuration image after a main reset has arrived, while the input
-buffer (64 beats, four blocks) is full, and while the output side has no
-room for another block (see Back-pressure). The first block of a block row
-is taken from the input buffer only when that row's previous-row data is
-complete, so a late previous row stops the pixel stream through the full
-buffer.
+configuration image after a main reset has arrived, and while the input
+buffer (64 beats, four blocks) is full, which it also becomes when the
+output side has no room for another block (see Back-pressure). The first
+block of a block row is taken from the input buffer only when that row's
+previous-row data is complete, so a late previous row stops the pixel
+stream through the full buffer.
 
 Previous-row stream
 -------------------
@@ -221,7 +223,9 @@ One decision word leaves for every block, in block order.
      - SATD of the block divided by 16, saturated to 65535
 
 The decision leaves at most 31 cycles after the block's last beat was
-taken, when ``dec_ready`` is high and no earlier decision is waiting.
+taken, when ``dec_ready`` is high and no earlier block or decision is
+waiting. A backlog that a stall or a late row leaves in the input buffer
+lasts while the host sends at the full rate.
 ``dec_ready`` acts on the output register directly, so a decision moves on
 the same edge as ``dec_ready`` and is never repeated.
 
@@ -253,11 +257,14 @@ stream.
 Back-pressure
 -------------
 
-The decision FIFO holds 64 words and the write-back buffer 8 words. A new
-block is taken only when the words of every block already inside, and of
-the new one, fit, so with ``dec_ready`` or ``wb_ready`` held low
-``pix_ready`` falls and no word is lost. With both readies high the
-output side never stops the pixel stream.
+The output side holds 69 decisions (the 64-word decision FIFO, a
+four-word prefetch buffer and the output register) and 9 write-back words
+(an eight-word buffer and the output register). A block leaves the input
+buffer only when its words fit beside those of every block already
+inside, so with ``dec_ready`` held low the port takes at most 73 blocks,
+and with ``wb_ready`` held low at most 13. ``pix_ready`` then falls and
+no word is lost. With both readies high the output side never stops the
+pixel stream.
 
 Bits feedback
 -------------
@@ -279,12 +286,14 @@ high, outside a main reset.
 
 The entropy coder sends at most one beat for each session and 64-line row
 of a frame, and at most 16 beats in any 256 consecutive cycles. The beats
-wait in a 16-entry queue. Each needs one read and one write of a
-row-statistics bank, and the banks serve a block's row-start read and
-row-end write first, so the queue drains at least five beats in every
-16 cycles; 16 beats in 256 cycles therefore leave it at most 11 deep. A beat that
-finds the queue full is dropped, sets the sticky ``STATUS.feedback_overflow``
-bit and adds one to ``FEEDBACK_DROPS``.
+wait in a 16-entry queue. The queue drains at least four beats in every
+16 cycles, because corrections of one session go through the fullness
+adder four cycles apart, so 16 beats in 256 cycles leave it at most 12
+deep. A beat that finds the queue full is dropped, sets the sticky
+``STATUS.feedback_overflow`` bit and adds one to ``FEEDBACK_DROPS``.
+With the queue otherwise empty, a beat's correction is in the session's
+fullness at most 19 cycles after the beat is taken, and 14 cycles after it
+when no block is in the rate controller.
 
 A beat must name a row that this block has ended since the session was last
 restarted. A row that a frame leaves open ends only when the decision of the
@@ -316,7 +325,8 @@ address falls in this block's range, 0x0400 to 0x04FF.
 
 A read in range leaves with the register's value in the data field and
 done set. A write in range updates the register and leaves unchanged but
-for done. A frame out of range passes unchanged. Addresses in range that
+for done. A frame in range is served whether or not done is already set,
+and a frame out of range passes unchanged. Addresses in range that
 hold no register read zero and ignore writes, and writes to read-only
 registers are ignored, but both set done.
 
@@ -341,7 +351,8 @@ registers are ignored, but both set done.
    * - 0x02
      - ``QP_LIMITS``
      - read, write
-     - ``[5:0]`` qp_min, ``[13:8]`` qp_max, ``[21:16]`` initial_qp
+     - ``[5:0]`` qp_min, ``[13:8]`` qp_max, ``[21:16]`` initial_qp, with
+       qp_min <= qp_max <= 51; other values give undefined results
      - 0x203300 (0, 51, 32)
    * - 0x03
      - ``FULLNESS_THRESHOLD``
@@ -351,7 +362,8 @@ registers are ignored, but both set done.
    * - 0x04
      - ``ACTIVITY_THRESHOLDS``
      - read, write
-     - ``[15:0]`` activity_low, ``[31:16]`` activity_high
+     - ``[15:0]`` activity_low, ``[31:16]`` activity_high, with
+       activity_low <= activity_high; other values give undefined results
      - 0x10000100 (256, 4096)
    * - 0x05
      - ``SESSION_RESTART``
@@ -407,15 +419,20 @@ reset. The ring side takes a snapshot of the registers when a transfer
 starts, so a write during a transfer lands in the registers and is sent
 by the next transfer. Several writes during one transfer give one more
 transfer. The main domain applies an image between two blocks at the
-input, so every block starts with one whole image. Stages that a block
-reaches later (mode and rate control) use the image in force when the
-block gets there, so configuration should change only while no block is
-in flight if an exact result is wanted.
+input, so every block starts with one whole image. At the specified clock
+rates and with the input between blocks, a write reaches the main
+domain's image at most two ``ring_clk`` cycles after the edge that takes
+it, or at most seven when it meets a transfer in flight. Stages that a block reaches later (mode and rate
+control) use the image in force when the block gets there, so
+configuration should change only while no block is in flight if an exact
+result is wanted. A block is in flight from the transfer of its first
+beat until nine ``clk`` cycles after its decision word is taken.
 
 A write to ``SESSION_RESTART`` restarts the sessions whose bits are set,
 when the image that carries it is applied: their fullness becomes 0, their
 base QP the image's initial_qp, and they return to the first-frame state
-(see Row statistics in the specification). A session must have no block
+(see Row statistics in the specification). A restart cancels a base QP
+step that still waits for the next block. A session must have no block
 in flight when it is restarted.
 
 Status
@@ -423,11 +440,11 @@ Status
 
 The main domain sends its status (``TIE_COUNT``, ``FEEDBACK_DROPS`` and
 whether any beat was dropped since the last status transfer) to the ring
-side over and over, one transfer at a time, so the registers trail the
-main domain by a few ``ring_clk`` cycles. A slice that closes over budget
-raises a level for 32 ``clk`` cycles, and the ring side counts its rising
-edge in ``OVERSHOOT_COUNT``. Slices close thousands of cycles apart, so
-two events never fall within one level.
+side over and over, one transfer at a time. A slice that closes over
+budget raises a level for 32 ``clk`` cycles, and the ring side counts its
+rising edge in ``OVERSHOOT_COUNT``. At the specified clock rates the
+status registers and ``OVERSHOOT_COUNT`` trail the main domain by at most
+13 ``ring_clk`` cycles.
 
 Where requests meet
 -------------------
@@ -467,10 +484,19 @@ Where requests meet
      - the correction may land before or after that block's QP step; only
        the step can differ, so an exact test keeps corrections out of this
        window
+   * - Configuration image applied while a base QP step waits for the next
+       block
+     - the step was computed and clamped while its block was in flight, with
+       the image then in force; only its write waits
+   * - Bits beat still queued when its session's restart is applied
+     - the correction lands before or after the restart; order is free, so
+       a coder sends no beat for a session whose restart is pending
    * - Two slices closing over budget close together
-     - each overshoot level is held 32 cycles, so slices must close at least
-       32 cycles apart to be counted separately (any slice of two blocks or
-       more does)
+     - when they close less than 32 ``clk`` cycles plus one ``ring_clk``
+       period apart they may count only once in ``OVERSHOOT_COUNT``,
+       because the second reloads the level before it falls or the level
+       falls too briefly for the ring side to see. Any slice of three blocks
+       or more closes far enough apart.
 
 Resets
 ------
@@ -520,4 +546,7 @@ Ring reset (``ring_rst_n``)
 - A transfer in flight in either direction is dropped whole. The ring side
   then sends its reset image, which the main domain applies between two
   blocks. No session is restarted by it, and pixel traffic goes on.
+  Sessions keep their state under the reset ``STATS_BASE``, so a host that
+  had changed ``STATS_BASE`` writes the configuration again and restarts
+  its sessions.
 - An overshoot level that is high when the ring reset ends is not counted.

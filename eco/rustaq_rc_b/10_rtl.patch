@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index b55a8a2..a2b8e39 100644
+index 920c581..fa3eb5a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -220,6 +220,12 @@ One decision word leaves for every block, in block order.
+@@ -222,6 +222,12 @@ One decision word leaves for every block, in block order.
     * - ``[63:48]``
       - SATD of the block divided by 16, saturated to 65535
  
@@ -13,9 +13,9 @@ index b55a8a2..a2b8e39 100644
 +whichever mode it gets.
 +
  The decision leaves at most 31 cycles after the block's last beat was
- taken, when ``dec_ready`` is high and no earlier decision is waiting.
- ``dec_ready`` acts on the output register directly, so a decision moves on
-@@ -361,7 +367,7 @@ registers are ignored, but both set done.
+ taken, when ``dec_ready`` is high and no earlier block or decision is
+ waiting. A backlog that a stall or a late row leaves in the input buffer
+@@ -373,7 +379,7 @@ registers are ignored, but both set done.
     * - 0x08
       - ``STATUS``
       - read, write one to clear
@@ -24,9 +24,9 @@ index b55a8a2..a2b8e39 100644
       - 0
     * - 0x09
       - ``TIE_COUNT``
-@@ -429,6 +435,11 @@ raises a level for 32 ``clk`` cycles, and the ring side counts its rising
- edge in ``OVERSHOOT_COUNT``. Slices close thousands of cycles apart, so
- two events never fall within one level.
+@@ -446,6 +452,11 @@ rising edge in ``OVERSHOOT_COUNT``. At the specified clock rates the
+ status registers and ``OVERSHOOT_COUNT`` trail the main domain by at most
+ 13 ``ring_clk`` cycles.
  
 +The ``ring_clk`` edge that adds one to ``OVERSHOOT_COUNT`` also sets
 +``STATUS.overshoot``, which stays set until a write of one to bit 1
@@ -36,7 +36,7 @@ index b55a8a2..a2b8e39 100644
  Where requests meet
  -------------------
  
-@@ -439,6 +450,10 @@ Where requests meet
+@@ -456,6 +467,10 @@ Where requests meet
       - Outcome
     * - Write of one to ``STATUS.feedback_overflow`` in the cycle it is set
       - set wins: the bit reads 1 afterwards
@@ -47,7 +47,22 @@ index b55a8a2..a2b8e39 100644
     * - Ring write during a configuration transfer
       - the register takes the write at once; the transfer carries the
         snapshot taken at its start, and one more transfer follows
-@@ -504,9 +519,16 @@ Main reset (``rst_n``)
+@@ -493,10 +508,10 @@ Where requests meet
+        a coder sends no beat for a session whose restart is pending
+    * - Two slices closing over budget close together
+      - when they close less than 32 ``clk`` cycles plus one ``ring_clk``
+-       period apart they may count only once in ``OVERSHOOT_COUNT``,
+-       because the second reloads the level before it falls or the level
+-       falls too briefly for the ring side to see. Any slice of three blocks
+-       or more closes far enough apart.
++       period apart they may count only once in ``OVERSHOOT_COUNT`` and set
++       ``STATUS.overshoot`` only once, because the second reloads the level
++       before it falls or the level falls too briefly for the ring side to
++       see. Any slice of three blocks or more closes far enough apart.
+ 
+ Resets
+ ------
+@@ -530,9 +545,16 @@ Main reset (``rst_n``)
    than four ``ring_clk`` periods) have passed, then asks for the image.
    ``pix_ready`` and ``prev_ready`` stay low until that image has been
    applied. A configuration transfer that the reset cut is dropped whole.
@@ -67,7 +82,7 @@ index b55a8a2..a2b8e39 100644
  
  Ring reset (``ring_rst_n``)
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -514,10 +536,15 @@ Ring reset (``ring_rst_n``)
+@@ -540,13 +562,18 @@ Ring reset (``ring_rst_n``)
  - ``ring_out_valid`` is low and frames are dropped until the ring domain
    leaves reset; a frame presented on the edge at which it leaves reset is
    dropped too, and the next is served.
@@ -82,6 +97,9 @@ index b55a8a2..a2b8e39 100644
  - A transfer in flight in either direction is dropped whole. The ring side
    then sends its reset image, which the main domain applies between two
    blocks. No session is restarted by it, and pixel traffic goes on.
+   Sessions keep their state under the reset ``STATS_BASE``, so a host that
+   had changed ``STATS_BASE`` writes the configuration again and restarts
+   its sessions.
 -- An overshoot level that is high when the ring reset ends is not counted.
 +- An overshoot level that is high when the ring reset ends is neither
 +  counted nor flagged. The level must fall and rise again before the next
