@@ -422,11 +422,12 @@ transfer. The main domain applies an image between two blocks at the
 input, so every block starts with one whole image. At the specified clock
 rates and with the input between blocks, a write reaches the main
 domain's image at most two ``ring_clk`` cycles after the edge that takes
-it, or at most seven when it meets a transfer in flight. Stages that a block reaches later (mode and rate
-control) use the image in force when the block gets there, so
-configuration should change only while no block is in flight if an exact
-result is wanted. A block is in flight from the transfer of its first
-beat until nine ``clk`` cycles after its decision word is taken.
+it, or at most seven when it meets a transfer in flight. Stages that a
+block reaches later (mode and rate control) use the image in force when
+the block gets there, so configuration should change only while no block
+is in flight if an exact result is wanted. A block is in flight from the
+transfer of its first beat until nine ``clk`` cycles after its decision
+word is taken.
 
 A write to ``SESSION_RESTART`` restarts the sessions whose bits are set,
 when the image that carries it is applied: their fullness becomes 0, their

@@ -194,8 +194,10 @@ bits 63 to 40 are zero.
   partial row of a 1080p frame) is written the same way when the
   session's next frame_first block is decided. When that block starts
   the same row, its row-start offset is zero without a read, since the
-  written word has zero actual bits. A restart drops a row that the
-  session left open, and that row is not written.
+  written word has zero actual bits. The same holds for a row start whose
+  entry a row-end write of the session's previous block is still on its
+  way to, as when a one-row frame follows another. A restart drops a row
+  that the session left open, and that row is not written.
 - Feedback: a bits beat for session *s* and row *r* reads entry
   STATS_BASE[s] + r, adds actual - estimate to F[s] (saturated), and
   writes the entry back with the beat's actual bits.
