@@ -103,10 +103,11 @@ EXTRACT = $(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl)
 # with the held nets that they name (flow/eco_drc_repair.tcl), and a further check, at most
 # ECO_DRC_PASSES checks in all; the last must find no new marker. On r17's round 5 the second
 # route cleared the first check's markers and made two new corners against other held nets
-# (run r20), so a round gets three.
+# (run r20). On r21's round 1 the new markers fell from 8 to 3 to 1 over three checks, each
+# pass taking about 20 minutes, so a round gets five.
 # A database that fails is moved aside to STEM_drc_failed.odb, so that make does not take it.
 ECO_REPORTS = $(WORK)/reports/asap7/rustaq_rc/base
-ECO_DRC_PASSES ?= 3
+ECO_DRC_PASSES ?= 5
 ECO_DRC = $(ROUTER_ENV) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl) ECO_DRC_PASSES=$(ECO_DRC_PASSES)
 # eco_drc input output stem
 define eco_drc

@@ -87,7 +87,7 @@ third, its last, so r21 has no ECO output and no sign-off. The changes since r16
 - The stages that route run with jemalloc (4cfc62a). ECO rounds 2 to 4
   take their input as it is when the round before routed nothing, and a
   round that routed nothing skips its region check (eb17d13). The
-  region check runs up to three passes, each routing again the last
+  region check runs up to five passes, each routing again the last
   pass's nets with the held nets that its new markers name (00d7061).
   Neither ECO change had finished a run when this was written (r21's ECO
   stage uses them).
@@ -231,7 +231,7 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make synth`, `make floorplan`, `make place` | flow stages through placement, each saved under `build/rustaq_rc/results` and rerun only when the content of its inputs changes |
 | `make cts` | the clock trees, then on placement estimates the SRAM clock buffers, port-register balance, `ring_clk` delay line, port buffers and setup and hold repair in both modes (`flow/clock_repair.tcl`) |
 | `make route` | global and detailed routing with fill cells |
-| `make eco` | the timing and clock ECO on the routed database in four rounds, each on the routed result of the one before: extraction in a process of its own (`flow/extract.tcl`, with the platform's via resistance), then `flow/eco.tcl`, which judges every edit on that extraction: port budgets moved to the judging corner's mean arrival, register clock pins over the slew bar onto buffers of their own (not in rounds 3 and 4, and never port registers), setup by sizing, hold in `func` and in `shift` (scan inputs and clock crossings included), then legalization with unchanged cells locked, incremental global and detailed routing of the changed nets, fillers; then a fifth round, `flow/eco_port_slew.tcl`, which puts port registers over the slew bar onto a buffer halfway along their wire where that keeps them within 40 ps of the mean, repairs hold in the same way, puts a delay cell in front of the driver of any endpoint that the hold repair leaves under its margin, and routes. Rounds 2 to 4 take their input as it is when the round before routed nothing, and each routed round's region check (`flow/eco_drc.tcl`) runs up to three passes, each followed by a route of the last pass's nets with the held nets that its new markers name; `ECO_DRY_RUN=1` stops before detailed routing, `ECO_SCRIPT=flow/eco_supplies.tcl` only connects the supplies |
+| `make eco` | the timing and clock ECO on the routed database in four rounds, each on the routed result of the one before: extraction in a process of its own (`flow/extract.tcl`, with the platform's via resistance), then `flow/eco.tcl`, which judges every edit on that extraction: port budgets moved to the judging corner's mean arrival, register clock pins over the slew bar onto buffers of their own (not in rounds 3 and 4, and never port registers), setup by sizing, hold in `func` and in `shift` (scan inputs and clock crossings included), then legalization with unchanged cells locked, incremental global and detailed routing of the changed nets, fillers; then a fifth round, `flow/eco_port_slew.tcl`, which puts port registers over the slew bar onto a buffer halfway along their wire where that keeps them within 40 ps of the mean, repairs hold in the same way, puts a delay cell in front of the driver of any endpoint that the hold repair leaves under its margin, and routes. Rounds 2 to 4 take their input as it is when the round before routed nothing, and each routed round's region check (`flow/eco_drc.tcl`) runs up to five passes, each followed by a route of the last pass's nets with the held nets that its new markers name; `ECO_DRY_RUN=1` stops before detailed routing, `ECO_SCRIPT=flow/eco_supplies.tcl` only connects the supplies |
 | `make final`, `make views` | final report and GDS, then the hand-off views in `build/rustaq_rc/views/base` (GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner, SDC for each mode, spare-cell map); `FLOW_VARIANT=respin` writes the respin's in `build/rustaq_rc/views/respin` |
 | `make layout-xor` | XOR of the respin's GDS against the base's (`BASE_GDS`, `RESPIN_GDS`) layer by layer, which passes only when every difference lies on V1 and above |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/rustaq_rc.toml` and the project's own checks (`make own-checks`: floorplan, scan, spare and SLVT targets on the final layout, scan shift, four-state reset run, idle power), then `make respin-signoff`: the respin on the base's final layout, its final report, GDS and views, the patched RTL's synthesis, the layout XOR, `signoff run signoff/rustaq_rc_b.toml` and the same own checks on the respin's layout; `SIGNOFF_ARGS=--record` renews both revisions' rows of `runs/signoff.csv` |
