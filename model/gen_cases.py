@@ -5,6 +5,8 @@ import filecmp
 import random
 import sys
 import tempfile
+from collections import deque
+from dataclasses import fields
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -368,34 +370,85 @@ class CaseBuilder:
 
 # Replay and checks
 
-def replay(case, shift_block=None, shift=0):
-    """Rerun a case from its files' contents, optionally moving the feedback of one block."""
-    model = rc.RustaqRc()
-    for frame in case.config:
-        model.ring_frame(frame)
-    for words in case.rows:
-        model.previous_row(words)
+class Replay:
+    """Reruns a case from its files' contents, keeping the model's state before every block.
 
-    schedule = {}
-    for k, _, bits, _ in case.feedback_lines:
-        if k == shift_block:
-            k = min(max(k + shift, 0), len(case.blocks))
-        schedule.setdefault(k, []).append(bits)
+    A rerun with the feedback of one block moved starts from the state before the earlier of its
+    two places. Once its state after a block equals the full run's again, every later word is the
+    same, so it stops there.
+    """
 
-    words = []
-    for k in range(len(case.blocks) + 1):
-        for bits in schedule.get(k, []):
-            model.feedback(bits)
-        if k < len(case.blocks):
+    def __init__(self, case):
+        self.case = case
+        model = rc.RustaqRc()
+        for frame in case.config:
+            model.ring_frame(frame)
+        for words in case.rows:
+            model.previous_row(words)
+        schedule = self.schedule()
+        self.states = []
+        self.words = []
+        for k in range(len(case.blocks) + 1):
+            self.states.append(self.snapshot(model))
+            for bits in schedule.get(k, []):
+                model.feedback(bits)
+            if k < len(case.blocks):
+                result = model.block(case.blocks[k])
+                self.words.append((result.decision_word, result.writeback_word))
+        self.result = (self.words, model.tie_count, model.overshoot_count)
+
+    def schedule(self, shift_block=None, shift=0):
+        schedule = {}
+        for k, _, bits, _ in self.case.feedback_lines:
+            if k == shift_block:
+                k = min(max(k + shift, 0), len(self.case.blocks))
+            schedule.setdefault(k, []).append(bits)
+        return schedule
+
+    # The queue of previous rows is left out of a snapshot, since feedback never changes it and
+    # copying it at every block would cost more than the rerun.
+    @staticmethod
+    def snapshot(model):
+        rows = model.previous_rows
+        model.previous_rows = deque()
+        state = copy.deepcopy(model)
+        model.previous_rows = rows
+        return state, len(rows)
+
+    @staticmethod
+    def same_state(model, snapshot):
+        state, rows_left = snapshot
+        return len(model.previous_rows) == rows_left and all(
+            getattr(model, item.name) == getattr(state, item.name)
+            for item in fields(state) if item.name != "previous_rows")
+
+    def moved(self, shift_block, shift):
+        """Words and counts with the feedback of one block moved by shift blocks."""
+        case = self.case
+        target = min(max(shift_block + shift, 0), len(case.blocks))
+        start = min(shift_block, target)
+        schedule = self.schedule(shift_block, shift)
+        state, rows_left = self.states[start]
+        model = copy.deepcopy(state)
+        model.previous_rows = deque(case.rows[len(case.rows) - rows_left:])
+        words = self.words[:start]
+        for k in range(start, len(case.blocks) + 1):
+            for bits in schedule.get(k, []):
+                model.feedback(bits)
+            if k == len(case.blocks):
+                break
             result = model.block(case.blocks[k])
             words.append((result.decision_word, result.writeback_word))
-    return words, model.tie_count, model.overshoot_count
+            if k >= max(shift_block, target) and self.same_state(model, self.states[k + 1]):
+                return (words + self.words[k + 1:],) + self.result[1:]
+        return words, model.tie_count, model.overshoot_count
 
 
 def check_case(case):
     live = ([(r.decision_word, r.writeback_word) for r in case.results],
             case.model.tie_count, case.model.overshoot_count)
-    if replay(case) != live:
+    runs = Replay(case)
+    if runs.result != live:
         raise AssertionError(f"{case.name}: replay differs from the live run")
 
     # A beat at a drain point may land on either side of the last block's update, and a
@@ -405,7 +458,7 @@ def check_case(case):
     for k in sorted(drain_blocks | burst_blocks):
         shifts = (-2, -1, 1, 2) if k in burst_blocks else (1,)
         for shift in shifts:
-            if replay(case, k, shift) != live:
+            if runs.moved(k, shift) != live:
                 raise AssertionError(f"{case.name}: feedback at block {k} depends on order ({shift:+d})")
 
     for k, _, _, _ in case.feedback_lines:
