@@ -407,7 +407,7 @@ ci-flow: global-place
 	$(MAKE) --no-print-directory check-placed check-floorplan early PLACED=$(RESULTS)/3_3_place_gp.odb
 
 # Verification
-.PHONY: ci cases unit-sizes model-test
+.PHONY: ci cases unit-sizes model-test bench-num-qp6
 
 ci:
 	bash scripts/ci.sh
@@ -417,6 +417,23 @@ cases:
 
 model-test:
 	/usr/bin/python3 -m pytest -q tests/model
+
+# The testbench at NUM_QP = 6, which sign-off cannot build because its bench keeps the RTL's
+# parameters. It runs the feedback_phase case, whose words do not depend on NUM_QP. The bench's
+# exit code is 0 whatever it finds, so the run passes only on a BENCH PASS line with no failure.
+BENCH_NUM_QP6 := build/bench_num_qp6
+bench-num-qp6:
+	rm -rf $(BENCH_NUM_QP6)
+	mkdir -p $(BENCH_NUM_QP6)
+	verilator --binary --timing -Wno-fatal -j 4 +define+RUSTAQ_NUM_QP=6 -Irtl $(RTL_FILES) tb/models/*.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/rustaq_rc_tb.sv \
+		--top-module rustaq_rc_tb -Mdir $(BENCH_NUM_QP6)/obj -o bench > $(BENCH_NUM_QP6)/build.log 2>&1 \
+		|| { tail -n 20 $(BENCH_NUM_QP6)/build.log; echo "BENCH FAIL build at NUM_QP 6"; exit 1; }
+	$(BENCH_NUM_QP6)/obj/bench +test=feedback_phase > $(BENCH_NUM_QP6)/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^BENCH|^RUN|%Error' $(BENCH_NUM_QP6)/run.log | tail -n 14; \
+	test $$status -eq 0 && grep -qx 'BENCH PASS' $(BENCH_NUM_QP6)/run.log \
+		&& ! grep -qE '^BENCH FAIL|%Error' $(BENCH_NUM_QP6)/run.log
 
 # Cells, flip-flops and area by unit, at the RTL's NUM_QP unless given
 UNIT_NUM_QP ?= 3

@@ -863,20 +863,24 @@ def basis_block(patterns):
             for r in range(8)]
 
 
-def send_frame(case, session, rows, actions=None, breaks=None, gap=0, continued=False):
+def send_frame(case, session, rows, actions=None, breaks=None, gap=0, continued=False, previous=None):
     """Send block rows of 8x8 blocks as one frame and slice, with random previous-row words.
 
     actions maps (row, column) to a call made just before that block. breaks maps a row to a
     call that sends other traffic ahead of it, and the frame's slice then ends before that row
     and a new one starts with it. gap puts idle cycles before the first block. A continued frame
-    goes on from the session's last block row, without frame_first.
+    goes on from the session's last block row, without frame_first. previous gives the
+    previous-row words of every row in place of random ones.
     """
     actions = actions or {}
     breaks = breaks or {}
     for row_index, row in enumerate(rows):
         if row_index in breaks:
             breaks[row_index]()
-        words = [case.rng.getrandbits(64) for _ in range(rc.ROW_WORDS)]
+        if previous:
+            words = previous[row_index]
+        else:
+            words = [case.rng.getrandbits(64) for _ in range(rc.ROW_WORDS)]
         case.rows.append(words)
         case.live_model().previous_row(words)
         for column, block in enumerate(row):
@@ -1063,6 +1067,63 @@ def case_row_end():
     return case
 
 
+def still_row_words(blocks, activity):
+    """Previous-row words that hold the blocks' own hashes and one activity for every column."""
+    hashes = [rc.crc32_block(block_beats_of(block)) for block in blocks]
+    hashes += [0] * (2 * rc.HASH_WORDS - len(hashes))
+    words = [hashes[2 * w] | hashes[2 * w + 1] << 32 for w in range(rc.HASH_WORDS)]
+    words += [sum(activity << (16 * j) for j in range(4))] * (rc.ROW_WORDS - rc.HASH_WORDS)
+    return words
+
+
+def case_feedback_phase():
+    case = CaseBuilder("feedback_phase", "bits beats at every phase against two sessions at opposite QP limits", 1111)
+    falling, rising = 4, 9
+    width = 30
+    delays = range(1, 33)
+    case.configure(rc.REG_FULLNESS_THRESHOLD, 0)
+    case.configure(rc.REG_TARGET + falling, 4095)
+    case.configure(rc.REG_TARGET + rising, 0)
+    case.configure(rc.REG_SESSION_RESTART, 1 << falling | 1 << rising)
+
+    # Every frame of a session is the same one-row picture, so every block is skipped with an
+    # estimate of 1, and the co-located activity of 1000 leaves A at 0. The falling session's
+    # base QP then steps down to 0 and the rising one's up to 51 within the first frame.
+    pictures = {session: [flat_block(random_color(case.rng)) for _ in range(width)] for session in (falling, rising)}
+    previous = {session: [still_row_words(blocks, 1000)] for session, blocks in pictures.items()}
+
+    # From each session's second frame on, the beat for its previous frame goes out a delay after
+    # the decision of the frame's third block. A beat timed from the first block could be
+    # moved by the order check to before the flush that it reads.
+    def beat(session, delay):
+        def send():
+            actual = 2 * case.row_estimate(session, 0) + 1
+            case.feedback(session, 0, actual, mode=FEEDBACK_TIMED, delay=delay)
+        return send
+
+    for session in (falling, rising):
+        send_frame(case, session, [pictures[session]], previous=previous[session])
+    for delay in delays:
+        for session in (falling, rising):
+            send_frame(case, session, [pictures[session]], previous=previous[session],
+                       actions={(0, 3): beat(session, delay)})
+
+    limits = {falling: 0, rising: rc.QP_LIMIT}
+    for result in case.results[2 * width:]:
+        assert result.decision.mode == rc.MODE_SKIP, "feedback_phase: a block was not skipped"
+        assert result.decision.qp == limits[result.analysis.markers.session], "feedback_phase: a QP left its limit"
+
+    # Skipped blocks take qp_block whatever the candidates, so the NUM_QP 6 bench runs this case too
+    built = rc.NUM_QP
+    rc.NUM_QP = 6
+    try:
+        assert Replay(case).result[0] == [(r.decision_word, r.writeback_word) for r in case.results], \
+            "feedback_phase: the words depend on NUM_QP"
+    finally:
+        rc.NUM_QP = built
+    return case
+
+
 CASES = (
     case_workload,
     case_reset_base,
@@ -1071,6 +1132,7 @@ CASES = (
     case_sessions,
     case_palette,
     case_feedback_burst,
+    case_feedback_phase,
     case_rows_1080p,
     case_rows_4k,
     case_row_end,

@@ -30,6 +30,7 @@ flow_pid=$!
 step model /usr/bin/python3 -m pytest -q tests/model
 step cases /usr/bin/python3 model/gen_cases.py --check
 step function signoff run signoff/rustaq_rc.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
+step bench-num-qp6 make --no-print-directory bench-num-qp6
 step respin-tree make --no-print-directory respin-tree
 step respin-function signoff run signoff/rustaq_rc_b.toml --only design,bench --out build/ci/respin_function -j "$jobs"
 

@@ -77,7 +77,14 @@ module rustaq_rc_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // The RTL's NUM_QP unless the build defines RUSTAQ_NUM_QP (make bench-num-qp6)
+`ifdef RUSTAQ_NUM_QP
+  rustaq_rc #(
+    .NUM_QP(`RUSTAQ_NUM_QP)
+  ) dut (
+`else
   rustaq_rc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
@@ -1145,6 +1152,15 @@ module rustaq_rc_tb;
     startup();
   endtask
 
+  // A burst of beats against block updates, then beats at every phase against two sessions' QPs
+  task automatic test_feedback_burst();
+    test_case("feedback_burst");
+    if (!load_case("feedback_phase")) return;
+    fresh_start();
+    configure();
+    checked_pass();
+  endtask
+
   // Two sessions at far-apart targets, then every session at its own target
   task automatic test_slice_switch();
     test_case("slice_switch");
@@ -1674,7 +1690,8 @@ module rustaq_rc_tb;
       "idle_wake": test_idle_wake();
       "slice_switch": test_slice_switch();
       "palette": test_palette();
-      "feedback_burst": test_case("feedback_burst");
+      "feedback_burst": test_feedback_burst();
+      "feedback_phase": test_case("feedback_phase");
       "rows_1080p": test_case("rows_1080p");
       "rows_4k": test_case("rows_4k");
       "row_end": test_case("row_end");
