@@ -1061,6 +1061,31 @@ def case_row_end():
     assert [offsets[session][-2] for session in waiting] == [0, 0, 1], "row_end: bank 1 offsets are not 0, 0, 1"
     assert offsets[first_framer][-1] == 0, "row_end: a row start in the first frame took the entry's offset"
 
+    # Frames of one 64-line row back to back. The last block row is wide, so the next frame's
+    # previous-row words are in before it ends, and each frame's row-start read comes before the
+    # row-end write of the frame just before it has been decided. The read must return that
+    # write's word, with zero actual bits. A beat in each frame first gives the entry's older
+    # word twice its estimate as actual bits, so a read of the older word would start at +1.
+    # The beats are timed, because a burst beat goes out when the input takes its block, which
+    # over narrow rows can come before the decision that ends the row the beat names.
+    repeater = 14
+
+    def doubled():
+        case.feedback(repeater, 0, 2 * case.row_estimate(repeater, 0), mode=FEEDBACK_TIMED, delay=1)
+
+    for _ in range(2):
+        send_frame(case, repeater, flat_rows(7) + flat_rows(1, wide), actions={(2, 0): doubled})
+    send_frame(case, repeater, flat_rows(1))
+
+    image = case.live_model().image
+    starts = [result for beats, result in zip(case.blocks, case.results)
+              if rc.block_markers(beats[0]).session == repeater and result.analysis.markers.frame_first]
+    for result in starts[-2:]:
+        assert result.row_offset == 0, "row_end: a frame after a full row did not start at offset 0"
+        raised = rc.decide(result.analysis, result.qp_block + 1, result.hash_match, image.skip_enable,
+                           image.palette_enable)
+        assert raised != result.decision, "row_end: an offset of +1 would not show in the decision"
+
     for beats, result in zip(case.blocks, case.results):
         if rc.block_markers(beats[0]).session in chains:
             assert result.decision.estimate == flat_estimate, "row_end: a chain block left the flat estimate"
