@@ -227,7 +227,7 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command that `.ci/run` calls): model tests, case files, `signoff run --only lock,design,bench,coverage,mutants`, the respin's patched tree with its design and bench checks, then the flow through global placement with its own checks and `signoff run --early` |
+| `make ci` | the landing checks (the test command that `.ci/run` calls): model tests, case files, `signoff run --only lock,design,bench,coverage,mutants`, the testbench's `feedback_phase` run built at `NUM_QP` 6 (`make bench-num-qp6`), the respin's patched tree with its design and bench checks, then the flow through global placement with its own checks and `signoff run --early` |
 | `make synth`, `make floorplan`, `make place` | flow stages through placement, each saved under `build/rustaq_rc/results` and rerun only when the content of its inputs changes |
 | `make cts` | the clock trees, then on placement estimates the SRAM clock buffers, port-register balance, `ring_clk` delay line, port buffers and setup and hold repair in both modes (`flow/clock_repair.tcl`) |
 | `make route` | global and detailed routing with fill cells |
