@@ -897,6 +897,14 @@ def send_frame(case, session, rows, actions=None, breaks=None, gap=0, continued=
             case.add_block(beats, gap if first else 0)
 
 
+def offset_shows(case, result):
+    """Whether a row offset one higher would change the block's decision."""
+    image = case.live_model().image
+    raised = rc.decide(result.analysis, result.qp_block + 1, result.hash_match, image.skip_enable,
+                       image.palette_enable)
+    return raised != result.decision
+
+
 def case_row_end():
     case = CaseBuilder("row_end", "feedback beats against row-end writes and block updates, low QP", 909)
     width = 2
@@ -981,8 +989,8 @@ def case_row_end():
     # row start. With that gap, the delays put the row start two cycles after the second read.
     wide = 30
     slot_gap = 82
-    killed_delay = 8
-    written_delay = 53
+    killed_delay = 9
+    written_delay = 54
 
     def killed_in_second_slot():
         case.feedback(interrupted, 0, case.row_estimate(interrupted, 0), mode=FEEDBACK_TIMED,
@@ -998,7 +1006,10 @@ def case_row_end():
 
     send_frame(case, closing, flat_rows(7) + flat_rows(1, wide), actions={(7, wide - 1): killed_in_second_slot})
     send_frame(case, starting, flat_rows(1, wide), gap=slot_gap)
+    reread = len(case.results)
     send_frame(case, closing, flat_rows(1), actions={(0, 0): written_from_second_slot}, gap=slot_gap)
+    assert case.results[reread].row_offset == 0 and offset_shows(case, case.results[reread]), \
+        "row_end: a feedback write kept after the row-end write would not show"
 
     # The opener's frames of nine block rows leave row 1 open, and its second frame flushes it to
     # the row's own entry. The flushed estimate comes back as the row's actual bits, so block row
@@ -1077,14 +1088,11 @@ def case_row_end():
         send_frame(case, repeater, flat_rows(7) + flat_rows(1, wide), actions={(2, 0): doubled})
     send_frame(case, repeater, flat_rows(1))
 
-    image = case.live_model().image
     starts = [result for beats, result in zip(case.blocks, case.results)
               if rc.block_markers(beats[0]).session == repeater and result.analysis.markers.frame_first]
     for result in starts[-2:]:
         assert result.row_offset == 0, "row_end: a frame after a full row did not start at offset 0"
-        raised = rc.decide(result.analysis, result.qp_block + 1, result.hash_match, image.skip_enable,
-                           image.palette_enable)
-        assert raised != result.decision, "row_end: an offset of +1 would not show in the decision"
+        assert offset_shows(case, result), "row_end: an offset of +1 would not show in the decision"
 
     for beats, result in zip(case.blocks, case.results):
         if rc.block_markers(beats[0]).session in chains:
