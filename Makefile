@@ -36,7 +36,8 @@ ROUTE_INPUTS := flow/config.mk flow/setup.tcl flow/global_route.tcl
 ECO_INPUTS := flow/config.mk flow/setup.tcl flow/eco.tcl flow/eco_steps.tcl flow/eco_drc.tcl flow/eco_drc_repair.tcl flow/eco_access_pins.txt flow/eco_supplies.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
 ECO_PORT_SLEW_INPUTS := flow/config.mk flow/setup.tcl flow/eco_port_slew.tcl flow/eco_steps.tcl flow/eco_drc.tcl flow/eco_drc_repair.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl flow/clock_balance.tcl constraints/func.sdc
 FINAL_INPUTS := flow/config.mk flow/setup.tcl flow/final.tcl
-VIEWS_INPUTS := flow/config.mk flow/views.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl constraints/func.sdc
+VIEWS_INPUTS := flow/config.mk flow/views.tcl flow/sdc_view.tcl flow/extract.tcl flow/extraction.tcl flow/unique_names.tcl \
+	constraints/func.sdc constraints/shift.sdc scripts/check_sdc_view.tcl
 
 define stage_stamp
 $(STAMPS)/$(1).sum: FORCE
@@ -185,12 +186,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
 
 # Hand-off views of one revision (FLOW_VARIANT=base or respin) in $(WORK)/views/$(FLOW_VARIANT): GDS,
 # abstract, timing models at SS and FF, netlist, SPEF for each corner, SDC for each mode and
-# the spare-cell map. The respin's results come from make respin.
+# corner and the spare-cell map. The respin's results come from make respin.
 FLOW_VARIANT ?= base
 VIEW_RESULTS = $(WORK)/results/asap7/rustaq_rc/$(FLOW_VARIANT)
 VIEWS = $(WORK)/views/$(FLOW_VARIANT)
 VIEW_RUN = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	VIEW_DIR=$(abspath $(VIEWS)) VIEW_SDC=$(abspath $(VIEW_RESULTS))/7_views.sdc
+SDC_VIEW_RUN = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) run RUN_SCRIPT=$(abspath flow/sdc_view.tcl) \
+	VIEW_DIR=$(abspath $(VIEWS))
 $(VIEWS)/rustaq_rc.lef: $(VIEW_RESULTS)/6_final.gds $(STAMPS)/views.sum
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
@@ -207,15 +210,44 @@ $(VIEWS)/rustaq_rc.lef: $(VIEW_RESULTS)/6_final.gds $(STAMPS)/views.sum
 		EXTRACT_DATABASE=$(abspath $(VIEW_RESULTS)/6_final.odb) EXTRACT_SPEF=$(abspath $(VIEWS))/rustaq_rc_slow.spef
 	cp $(VIEWS)/rustaq_rc_slow.spef $(VIEWS)/rustaq_rc_fast.spef
 
-# One session a corner
+# SDC views, each then read alone
+	$(MAKE) --no-print-directory sdc-views check-sdc-views FLOW_VARIANT=$(FLOW_VARIANT)
+
+# Timing models, one session a corner
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=slow
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=fast
 
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEW_RESULTS)/6_final.v $(VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	openroad -python -exit scripts/spare_map.py $(RESULTS)/6_final.odb $(VIEWS)/spare_map.csv \
 		$(if $(filter-out base,$(FLOW_VARIANT)),$(VIEW_RESULTS)/6_final.odb)
 	test -f $(VIEWS)/rustaq_rc_slow.lib -a -f $(VIEWS)/rustaq_rc_fast.lib -a -f $@
+
+# SDC views of the final layout, one session for each mode and corner (flow/sdc_view.tcl), with
+# the SPEF of make views
+.PHONY: sdc-views check-sdc-views
+sdc-views:
+	for mode in func shift; do for corner in slow fast; do \
+		$(SDC_VIEW_RUN) RUN_LOG_NAME_STEM=7_views_sdc_$${mode}_$$corner VIEW_MODE=$$mode VIEW_CORNER=$$corner || exit 1; \
+	done; done
+
+# Each SDC view read by OpenSTA in a session of its own, with its corner's Liberty (from the
+# name's _slow or _fast) and the netlist, and no sign-off library. Any error or warning fails.
+SDC_VIEWS ?= $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/rustaq_rc_$(mode)_$(corner).sdc))
+SDC_VIEW_NETLIST ?= $(VIEW_RESULTS)/6_final.v
+SDC_VIEW_SLOW_LIBS = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+SDC_VIEW_FAST_LIBS = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+check-sdc-views:
+	status=0; \
+	for view in $(SDC_VIEWS); do \
+		case $$view in \
+			*_slow.sdc) libraries="$(SDC_VIEW_SLOW_LIBS)" ;; \
+			*_fast.sdc) libraries="$(SDC_VIEW_FAST_LIBS)" ;; \
+			*) echo "SDC VIEW FAIL: $$view names no corner"; status=1; continue ;; \
+		esac; \
+		SDC=$$view NETLIST=$(SDC_VIEW_NETLIST) LIB_FILES="$$libraries" \
+			sta -no_init -no_splash -exit scripts/check_sdc_view.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Layout XOR of the respin against the base: it passes only when every difference lies on V1
 # and above

@@ -30,8 +30,10 @@ those of the metal-only respin in ``build/rustaq_rc/views/respin``:
        of the extraction rules (the final report's own SPEF reads the vias
        at almost no resistance); ASAP7 has one set of rules, so both files
        hold the same extraction
-   * - ``func.sdc``, ``shift.sdc``
-     - constraints of the functional and scan shift modes
+   * - ``rustaq_rc_func_slow.sdc``, ``rustaq_rc_func_fast.sdc``,
+       ``rustaq_rc_shift_slow.sdc``, ``rustaq_rc_shift_fast.sdc``
+     - constraints of the functional and scan shift modes at SS and FF,
+       each standing alone (see Constraint views)
    * - ``spare_map.csv``
      - every spare cell with its group, place, clock and whether it is used;
        the respin's map adds, for each spare, its state in the respin, its
@@ -131,6 +133,40 @@ the rest of the period.
 ``dec_ready`` and ``wb_ready`` drive the load enables of the output
 registers directly, through one level of logic, so they must arrive as
 early as the budgets say.
+
+Constraint views
+----------------
+
+Each SDC view holds one mode at one corner and reads on its own in any
+SDC reader, with the netlist and the Liberty of its corner. It sources no
+file, calls no procedure of the flow or of sign-off and reads no
+environment variable. Clocks, case analysis, drivers and loads,
+uncertainties, derates and exceptions are those of the mode's
+constraints. ``make views`` writes the views from the final layout and
+its extraction, one session for each mode and corner, and then reads each
+one alone in OpenSTA, which must give no error or warning.
+
+The port delays are plain numbers on ``clk`` or ``ring_clk``. They count
+from the clock edge at the block's clock port, ahead of the driving cell
+that the view sets there, and include the mean clock arrival at the
+block's registers at that corner, which the view states in a comment. An
+input delay is the budget above plus that arrival, and an output delay
+the budget less it. With a mean arrival of 524 ps, for example, the
+decision outputs get -94 ps at SS. The views set the clocks propagated,
+and their numbers hold only with the block's own clock tree, that is with
+the netlist and SPEF of the same revision.
+
+Sign-off reads the same budgets from one register near the mean, at its
+late arrival for setup and its early arrival for hold, so the derates
+move its reference by half their spread. On the clock-tree database of
+57a6a46 that was about 37.5 ps at SS and 23 ps at FF, and the views gave
+every input that much more slack and every output that much less.
+
+The chip adds the latency of its clock network up to the block's clock
+ports, since the views set no source latency, and its own side of each
+port path. In the ``shift`` views OpenSTA passes no clock through a clock
+gate whose test enable is held at 1, so it leaves the registers behind
+the unit clock gates untimed and out of the mean. Sign-off times them.
 
 Hold across the boundary
 ------------------------

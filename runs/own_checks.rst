@@ -173,6 +173,72 @@ it used a copy with those instances renamed. A copy of the r09 netlist with
 the D pin of ``u_output.dec_data[5]`` tied low fails at decision 0 with the
 new models, and a truncated one fails in the Verilator build.
 
+SDC views (``scripts/check_sdc_view.tcl``)
+------------------------------------------
+
+No routed database existed for this round. ``make sdc-views
+check-sdc-views`` ran on the clock-tree database of 57a6a46, copied in as
+the final database of a scratch variant, with a SPEF of placement
+estimates in place of the extraction. Its 50 nets named like instances
+were renamed first, as the extraction does. The four views took 3 min 11 s
+and pass:
+
+.. code-block:: text
+
+   SDC VIEW PASS: rustaq_rc_func_slow.sdc, clocks clk ring_clk
+   SDC VIEW PASS: rustaq_rc_func_fast.sdc, clocks clk ring_clk
+   SDC VIEW PASS: rustaq_rc_shift_slow.sdc, clocks clk ring_clk
+   SDC VIEW PASS: rustaq_rc_shift_fast.sdc, clocks clk ring_clk
+
+The mode constraints as ``make views`` copied them before fail, each on
+its source of the sign-off library, and ``func.sdc`` also on its switch:
+
+.. code-block:: text
+
+   reads the environment: if {![info exists ::env(TEST_CONTROLS_FREE)]} {
+   Error: rustaq_rc_func_slow.sdc, 3 source /opt/signoff/sdc.tcl: the view must not read another file
+   SDC VIEW FAIL: rustaq_rc_func_slow.sdc
+   Error: rustaq_rc_shift_fast.sdc, 3 source /opt/signoff/sdc.tcl: the view must not read another file
+   SDC VIEW FAIL: rustaq_rc_shift_fast.sdc
+
+A copy of ``func.sdc`` without its source line fails on ``invalid command
+name "at_mean_arrival"`` at line 38, and a view with ``pix_ready``
+misspelled fails on ``Warning 366: ... port 'pix_redy' not found`` at
+both of its lines.
+
+The mean clock arrivals written into the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` at SS
+     - ``ring_clk`` at SS
+     - ``clk`` at FF
+     - ``ring_clk`` at FF
+   * - ``func``
+     - 549.8 ps
+     - 550.2 ps
+     - 341.7 ps
+     - 332.6 ps
+   * - ``shift``
+     - 564.9 ps
+     - 542.6 ps
+     - 336.8 ps
+     - 328.0 ps
+
+The ``shift`` figures cover only the registers that OpenSTA clocks in that
+mode. With the test enables held at 1, 15,595 of the 17,025 register clock
+pins get no rising arrival there, against none in ``func``.
+
+Each port's slack with the ``func`` views was compared with its slack
+with ``constraints/func.sdc`` read after the tree, on the same database
+and placement estimates. Every input had 37.6 ps more setup and 37.5 ps
+more hold slack at SS (22.9 and 22.8 ps at FF), and every output that much
+less. The reference register that the constraints choose,
+``u_transform.g_read[2].g_entry[1].along_column[82]``, is clocked at
+587.4 ps late and 512.3 ps early at SS, which is 549.8 ps midway.
+
 What these runs leave out
 -------------------------
 
@@ -186,4 +252,6 @@ holds ``dec_ready`` and ``wb_ready`` low and does not check the outputs
 between the assertion of reset and its 8th clock edge. The idle power
 figures are zero-delay (no glitch power), at TT only, with the SRAMs left
 out; the window module stops each run at the end of its window, so the
-bench's closing register reads are not made in those two runs.
+bench's closing register reads are not made in those two runs. The SDC
+views have not yet been written from a routed database or its extraction,
+nor for the respin.
