@@ -41,7 +41,8 @@ those of the metal-only respin in ``build/rustaq_rc/views/respin``:
 
 The timing models include the clock tree's insertion delay and no source
 latency. They are written from the functional constraints without their
-driving cells, so that no arc counts a driver that the chip provides.
+driving cells, so that no arc counts a driver that the chip provides, and
+with ``test_mode`` and ``scan_en`` held at 0 as in the functional mode.
 
 The respin differs from the base only on V1 and above. ``make
 layout-xor`` compares the two GDS files layer by layer and fails on any
@@ -144,29 +145,39 @@ environment variable. Clocks, case analysis, drivers and loads,
 uncertainties, derates and exceptions are those of the mode's
 constraints. ``make views`` writes the views from the final layout and
 its extraction, one session for each mode and corner, and then reads each
-one alone in OpenSTA, which must give no error or warning.
+one alone in OpenSTA, which must give no error or warning. It stops
+before writing any view if the extraction leaves a loaded net of the
+final database without parasitics.
 
 The port delays are plain numbers on ``clk`` or ``ring_clk``. They count
 from the clock edge at the block's clock port, ahead of the driving cell
-that the view sets there, and include the mean clock arrival at the
-block's registers at that corner, which the view states in a comment. An
-input delay is the budget above plus that arrival, and an output delay
-the budget less it. With a mean arrival of 524 ps, for example, the
-decision outputs get -94 ps at SS. The views set the clocks propagated,
-and their numbers hold only with the block's own clock tree, that is with
-the netlist and SPEF of the same revision.
+that the view sets there. The block's own constraints count each budget
+from one reference register near the mean clock arrival at its
+registers, and OpenSTA takes that register's late arrival for a ``-max``
+delay and its early arrival for a ``-min`` delay, on inputs and outputs
+alike. The views hold the same arrivals: an input delay is the budget
+plus the arrival and an output delay the budget less it. Each view names
+its reference registers and their arrivals in a comment. On the
+clock-tree database of 57a6a46, for example, ``clk``'s register was
+clocked at 587.4 ps late and 512.3 ps early at SS, so the decision
+outputs got -157.4 ps for ``-max`` and -512.3 ps for ``-min``. The views
+set the clocks propagated, and their numbers hold only with the block's
+own clock tree, that is with the netlist and SPEF of the same revision.
 
-Sign-off reads the same budgets from one register near the mean, at its
-late arrival for setup and its early arrival for hold, so the derates
-move its reference by half their spread. On the clock-tree database of
-57a6a46 that was about 37.5 ps at SS and 23 ps at FF, and the views gave
-every input that much more slack and every output that much less.
+In scan shift ``test_mode`` and ``scan_en`` are held at 1, and OpenSTA
+passes no clock through a clock gate whose test enable is held at 1, so
+it clocks only the registers outside the unit clock gates there. The
+clock tree's delays do not depend on case analysis, so the reference
+registers and their arrivals are measured with the test controls free in
+both modes. The ``shift`` views therefore count from the same registers
+and arrivals as the ``func`` views of their corner. A timer that reads
+the ``shift`` views as OpenSTA does leaves the registers behind the unit
+clock gates untimed, so the chip must time shift with the clock passed
+through those gates.
 
 The chip adds the latency of its clock network up to the block's clock
 ports, since the views set no source latency, and its own side of each
-port path. In the ``shift`` views OpenSTA passes no clock through a clock
-gate whose test enable is held at 1, so it leaves the registers behind
-the unit clock gates untimed and out of the mean. Sign-off times them.
+port path.
 
 Hold across the boundary
 ------------------------

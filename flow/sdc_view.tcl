@@ -19,11 +19,33 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set spef $view_dir/rustaq_rc_$corner.spef
 read_spef $spef
 
-# Mode constraints as sign-off reads them
-# The flow's switch that frees the test controls is cleared, so that the mode's case analysis
-# holds while the clock arrivals are measured. Without ::clock_tree_built the budgets stay on
-# the ideal edge here, since the view resolves them itself.
+# Every loaded net annotated
+# The extraction renames nets that share an instance's name inside its own session only, so a
+# final database that still holds such names gets a SPEF that misses them.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set unannotated {}
+foreach name [regexp -all -inline -line {^[ \t]+\S.*$} $report] {
+    set driver [sta::find_pin [string trim $name]]
+    set pins [$driver connected_pin_iterator]
+    set connected 0
+    while {[$pins has_next]} {
+        $pins next
+        incr connected
+    }
+    $pins finish
+    if {$connected > 1} {
+        lappend unannotated [string trim $name]
+    }
+}
+if {[llength $unannotated] > 0} {
+    utl::error FLW 966 "$spef leaves [llength $unannotated] loaded nets unannotated, driven by [lrange $unannotated 0 4] and others"
+}
+
+# Mode constraints as sign-off reads them, after the tree
 unset -nocomplain ::env(TEST_CONTROLS_FREE)
+set ::clock_tree_built 1
 read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
@@ -32,14 +54,29 @@ set stream [open $source_sdc]
 set text [read $stream]
 close $stream
 
-# Mean clock arrival at the registers, in ps, for each clock that the budgets count from
+# Reference registers
+# OpenSTA passes no clock through a clock gate whose test enable is held at 1, so under the
+# shift mode's case analysis the gated registers drop out of the mean. The tree's delays do not
+# depend on case analysis, so it is lifted while at_mean_arrival picks each reference register.
+foreach {-> objects} [regexp -all -inline -line {^\s*set_case_analysis\s+\S+\s+(.+)$} $text] {
+    unset_case_analysis {*}[subst $objects]
+}
 set reference_clock {}
-set arrival {}
+set reference {}
 foreach {-> variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $text] {
     dict set reference_clock $variable $clock
-    dict set arrival $clock [mean_clock_arrival $clock]
-    if {[dict get $arrival $clock] <= 0} {
+    if {[dict exists $reference $clock]} continue
+    set words [at_mean_arrival $clock]
+    if {[llength $words] != 4} {
         utl::error FLW 962 "$clock has no propagated arrival at its registers in $mode at $corner_name"
+    }
+    set pin [lindex $words end]
+    sta::find_timing
+    set vertex [lindex [$pin vertices] 0]
+    dict set reference $clock pin [get_full_name $pin]
+    foreach {side min_max} {late max early min} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise $min_max]
+        dict set reference $clock $side [sta::time_sta_ui [$path arrival]]
     }
 }
 
@@ -111,13 +148,21 @@ foreach line [split [string trimright $text "\n"] "\n"] {
     if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $line]} {
         set comments {}
         if {$reference_written} continue
-        set figures [join [lmap {clock time} $arrival {format "%.1f ps on %s" $time $clock}] " and "]
+        set figures [join [lmap clock [dict keys $reference] {
+            format "for %s, %s at %.1f ps late and %.1f ps early" $clock [dict get $reference $clock pin] \
+                [dict get $reference $clock late] [dict get $reference $clock early]
+        }] ", and "]
         lappend view "# Port delays at $corner_name"
         lappend view {*}[wrap_comment "Every input and output delay counts from the edge at the clock\
-            port, ahead of the driving cell set above, and holds the mean clock arrival at the\
-            block's registers in this layout at $corner_name, which is $figures. An input delay is\
-            the budget plus that arrival and an output delay the budget less it, so the clocks must\
-            be propagated through the block's tree."]
+            port, ahead of the driving cell set above, and holds the clock arrival at one register\
+            near the mean of the block's registers in this layout at $corner_name: $figures. A -max\
+            delay holds the late arrival and a -min delay the early one, added to an input's budget\
+            and taken from an output's. That gives each port the timing that the mode's own\
+            constraints give it after the clock tree, with that register as reference pin. The\
+            arrivals carry the derates above. They were measured with the case analysis lifted, so\
+            that they cover the registers behind the clock gates too, because OpenSTA passes no\
+            clock through a clock gate whose test enable is held at 1. The clocks must be\
+            propagated through the block's tree."]
         lappend view "set_propagated_clock \[all_clocks\]"
         set reference_written 1
         continue
@@ -156,8 +201,8 @@ foreach line [split [string trimright $text "\n"] "\n"] {
             utl::error FLW 964 "$source_sdc: $variable is no clock reference"
         }
         set clock [dict get $reference_clock $variable]
-        set time [dict get $arrival $clock]
-        set delay [expr {$command eq "set_input_delay" ? $budget + $time : $budget - $time}]
+        set arrival [dict get $reference $clock [expr {$side eq "-max" ? "late" : "early"}]]
+        set delay [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
         set line [format "%s%s -clock %s %s %.1f %s" $indent $command $clock $side $delay $objects]
     }
     if {[string first "\$" $line] >= 0} {

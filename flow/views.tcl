@@ -23,7 +23,10 @@ read_spef $spef
 
 # Functional constraints without their driving cells (written by make views)
 # The port budgets pick their reference register from the extracted clock tree, so the SPEF is
-# read before the constraints, and again after them because it must follow set_load.
+# read before the constraints, and again after them because it must follow set_load. The
+# flow's switch that frees the test controls is cleared, so that the models hold test_mode and
+# scan_en at 0 as the functional mode does.
+unset -nocomplain ::env(TEST_CONTROLS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]

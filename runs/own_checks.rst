@@ -180,8 +180,8 @@ No routed database existed for this round. ``make sdc-views
 check-sdc-views`` ran on the clock-tree database of 57a6a46, copied in as
 the final database of a scratch variant, with a SPEF of placement
 estimates in place of the extraction. Its 50 nets named like instances
-were renamed first, as the extraction does. The four views took 3 min 11 s
-and pass:
+were renamed first, as the extraction does. The four views took 4 min 9 s
+to write and read, and pass:
 
 .. code-block:: text
 
@@ -206,38 +206,76 @@ name "at_mean_arrival"`` at line 38, and a view with ``pix_ready``
 misspelled fails on ``Warning 366: ... port 'pix_redy' not found`` at
 both of its lines.
 
-The mean clock arrivals written into the views:
+The views were then written again with each budget on the late and early
+clock arrival of a reference register, in place of the mean. The
+reference registers and arrivals written into the views, the same in
+both modes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
-     - ``clk`` at SS
-     - ``ring_clk`` at SS
-     - ``clk`` at FF
-     - ``ring_clk`` at FF
-   * - ``func``
-     - 549.8 ps
-     - 550.2 ps
-     - 341.7 ps
-     - 332.6 ps
-   * - ``shift``
-     - 564.9 ps
-     - 542.6 ps
-     - 336.8 ps
-     - 328.0 ps
+   * - Clock
+     - Corner
+     - Reference register
+     - Late
+     - Early
+   * - ``clk``
+     - SS
+     - ``u_transform.g_read[2].g_entry[1].along_column[82]``
+     - 587.4 ps
+     - 512.3 ps
+   * - ``ring_clk``
+     - SS
+     - ``u_ring.u_config_sender.snapshot[684]``
+     - 585.0 ps
+     - 515.5 ps
+   * - ``clk``
+     - FF
+     - ``u_transform.g_read[0].g_entry[0].along_column[7]``
+     - 364.6 ps
+     - 318.9 ps
+   * - ``ring_clk``
+     - FF
+     - ``u_ring.u_registers.registers[294]``
+     - 353.0 ps
+     - 312.3 ps
 
-The ``shift`` figures cover only the registers that OpenSTA clocks in that
-mode. With the test enables held at 1, 15,595 of the 17,025 register clock
-pins get no rising arrival there, against none in ``func``.
+In one OpenSTA session on the same database and SPEF, the ``func`` view
+was read alone and then ``constraints/func.sdc`` over it after the tree,
+and the setup and hold slack of 12 inputs and 10 outputs (40 timed
+checks, every stream, the ring and the scan ports) was taken under each.
+They agree within 0.05 ps at SS and at FF, which is the rounding of the
+view's delays to 0.1 ps. The constraints picked the registers above.
+OpenSTA takes the reference register's late arrival for the ``-max``
+delay and its early one for ``-min`` on outputs as on inputs. Views with
+the output's ``-max`` on the early arrival and ``-min`` on the late one
+gave the ``clk`` outputs 75.1 ps and the ring outputs 69.5 ps less setup
+and hold slack at SS, which is the spread between the two arrivals.
 
-Each port's slack with the ``func`` views was compared with its slack
-with ``constraints/func.sdc`` read after the tree, on the same database
-and placement estimates. Every input had 37.6 ps more setup and 37.5 ps
-more hold slack at SS (22.9 and 22.8 ps at FF), and every output that much
-less. The reference register that the constraints choose,
-``u_transform.g_read[2].g_entry[1].along_column[82]``, is clocked at
-587.4 ps late and 512.3 ps early at SS, which is 549.8 ps midway.
+In ``shift`` the constraints as OpenSTA reads them clock only the
+registers outside the clock gates, because the test enables are held at
+1 (15,595 of the 17,025 register clock pins get no rising arrival), and
+pick
+``u_rate.u_feedback_queue.feedback_drops[7]`` (599.8 ps late, 530.7 ps
+early) at SS and the spare flip-flop ``spare_40_flop_1`` at FF. The
+views measure the arrivals with the test controls free, so that they
+cover the whole tree, and differ from that reading by up to 18.4 ps at
+SS and 7.2 ps at FF on the same ports.
+
+The same database without the renaming of its 50 nets named like
+instances, with the same SPEF, stops the view writer before any view:
+
+.. code-block:: text
+
+   [ERROR FLW-0966] .../rustaq_rc_slow.spef leaves 50 loaded nets unannotated, driven by clknet_leaf_18_clk_regs_macro/Y clknet_leaf_19_clk_regs_macro/Y clknet_leaf_38_clk_regs_macro/Y port_buffer_scan_en/Y port_buffer_scan_in_0_/Y and others
+
+The SPEF leaves 5,027 other drivers unannotated on both databases. Each
+drives no load (clock tree dummy loads, spare cells and unused SRAM
+outputs), so the check passes them.
+
+The SS timing model written with the functional case analysis, against
+one written with the test controls free as before, loses the four arcs
+of each of ``scan_en`` and ``test_mode`` and is otherwise the same.
 
 What these runs leave out
 -------------------------
