@@ -158,21 +158,21 @@ delay and its early arrival for a ``-min`` delay, on inputs and outputs
 alike. The views hold the same arrivals: an input delay is the budget
 plus the arrival and an output delay the budget less it. Each view names
 its reference registers and their arrivals in a comment. On the
-clock-tree database of 57a6a46, for example, ``clk``'s register was
-clocked at 587.4 ps late and 512.3 ps early at SS, so the decision
-outputs got -157.4 ps for ``-max`` and -512.3 ps for ``-min``. The views
-set the clocks propagated, and their numbers hold only with the block's
-own clock tree, that is with the netlist and SPEF of the same revision.
+detailed route of 3610bfe, for example, ``clk``'s register was clocked
+at 523.9 ps late and 457.0 ps early at SS, so the decision outputs got
+-93.9 ps for ``-max`` and -457.0 ps for ``-min``. The views set the
+clocks propagated, and their numbers hold only with the block's own
+clock tree, that is with the netlist and SPEF of the same revision.
 
 In scan shift ``test_mode`` and ``scan_en`` are held at 1, and OpenSTA
 passes no clock through a clock gate whose test enable is held at 1, so
-it clocks only the registers outside the unit clock gates there. The
+it clocks only the registers outside the clock gates there. The
 clock tree's delays do not depend on case analysis, so the reference
 registers and their arrivals are measured with the test controls free in
 both modes. The ``shift`` views therefore count from the same registers
 and arrivals as the ``func`` views of their corner. A timer that reads
-the ``shift`` views as OpenSTA does leaves the registers behind the unit
-clock gates untimed, so the chip must time shift with the clock passed
+the ``shift`` views as OpenSTA does leaves the registers behind the clock
+gates untimed, so the chip must time shift with the clock passed
 through those gates.
 
 The chip adds the latency of its clock network up to the block's clock

@@ -277,6 +277,57 @@ The SS timing model written with the functional case analysis, against
 one written with the test controls free as before, loses the four arcs
 of each of ``scan_en`` and ``test_mode`` and is otherwise the same.
 
+The views rule's steps then ran on a routed database: the detailed
+route of 3610bfe (``5_2_route.odb``, before the ECO rounds), copied into
+a scratch variant with its netlist, and extracted by ``flow/extract.tcl``
+as ``make views`` does. The extraction renamed 64 nets named like
+instances in its own session, and the view writer stopped on them:
+
+.. code-block:: text
+
+   [ERROR FLW-0966] .../rustaq_rc_slow.spef leaves 64 loaded nets unannotated, driven by _101926__hold_mend/Y _101928__hold_mend/Y _101928__hold_mend_eco0/Y _101934__hold_mend/Y _101934__hold_mend_eco0/Y and others
+
+With those nets renamed in the database as the ECO rounds do, the four
+views were written and read alone in 6 min 3 s and pass, and both
+timing models were written without arcs on ``scan_en`` and
+``test_mode``. In the one-session comparison the ``func`` views agree
+with ``constraints/func.sdc`` within 0.04 ps at SS and 0.05 ps at FF on
+the same 40 checks, with the registers that the constraints picked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register
+     - Late
+     - Early
+   * - ``clk``
+     - SS
+     - ``u_transform.g_read[0].g_entry[3].along_column[98]``
+     - 523.9 ps
+     - 457.0 ps
+   * - ``ring_clk``
+     - SS
+     - ``u_ring.u_node.ring_out_data[4]``
+     - 553.7 ps
+     - 489.4 ps
+   * - ``clk``
+     - FF
+     - ``u_transform.g_read[0].g_entry[3].along_row[67]``
+     - 307.3 ps
+     - 269.1 ps
+   * - ``ring_clk``
+     - FF
+     - ``u_ring.u_config_sender.snapshot[12]``
+     - 324.2 ps
+     - 287.4 ps
+
+Under the ``shift`` case analysis the constraints picked spare
+flip-flops for ``clk`` at both corners on this database, and the
+``shift`` views differ from that reading by up to 45.3 ps at SS and
+25.1 ps at FF.
+
 What these runs leave out
 -------------------------
 
@@ -291,5 +342,6 @@ between the assertion of reset and its 8th clock edge. The idle power
 figures are zero-delay (no glitch power), at TT only, with the SRAMs left
 out; the window module stops each run at the end of its window, so the
 bench's closing register reads are not made in those two runs. The SDC
-views have not yet been written from a routed database or its extraction,
-nor for the respin.
+views have not yet been written from a final database after the ECO
+rounds, nor for the respin, and ``make views`` has not run whole since
+they changed.
