@@ -361,10 +361,9 @@ if {[info exists ::env(ECO_ACCESS_LOGS)]} {
         }
     }
 }
-# Pins that earlier runs' rounds met without an access point (flow/eco_access_pins.txt, each
-# with the run that met it). Their nets are routed anew from the first attempt, since each
-# attempt that meets one costs about an hour before the router stops. A pin whose register
-# is not in this database, or is on another net, is reported and left alone.
+# Pins that earlier attempts on this placement met without an access point
+# (flow/eco_access_pins.txt). Their nets are routed anew from the first attempt. A pin whose
+# register is not in this database, or is on another net, is reported and left alone.
 set stream [open [file join [file dirname [info script]] eco_access_pins.txt]]
 set known_lines [split [read $stream] \n]
 close $stream
