@@ -65,34 +65,6 @@ proc marker_signal_nets {sources} {
     }
     return [lsort -unique $nets]
 }
-# Held signal nets with a pin on a cell within a margin of a marker's box (in um)
-# A marker that names only routed nets comes back unchanged in every pass, since the same
-# nets are routed again among the same held wires (r24: M2 spacing of net12942 against
-# itself). Routing these neighbours again too changes the surroundings that the router meets
-# there. Clock nets stay held.
-proc held_nets_near {box routed_set margin} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$} $box -> x1 y1 x2 y2]} {
-        utl::error FLW 959 "unparsed marker box '$box'"
-    }
-    set xl [expr {round(($x1 - $margin) * $dbu)}]
-    set yl [expr {round(($y1 - $margin) * $dbu)}]
-    set xh [expr {round(($x2 + $margin) * $dbu)}]
-    set yh [expr {round(($y2 + $margin) * $dbu)}]
-    set names {}
-    foreach inst [$block getInsts] {
-        set bbox [$inst getBBox]
-        if {[$bbox xMax] < $xl || [$bbox xMin] > $xh || [$bbox yMax] < $yl || [$bbox yMin] > $yh} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
-            if {![dict exists $routed_set [$net getName]]} { dict set names [$net getName] 1 }
-        }
-    }
-    return [lsort [dict keys $names]]
-}
-
 proc split_source {source} {
     set colon [string first : $source]
     return [list [string range $source 0 [expr {$colon - 1}]] [string range $source [expr {$colon + 1}] end]]
@@ -214,17 +186,8 @@ foreach key $new {
     set nets [dict get $after_markers $key]
     lappend lines "Pass $pass: new $kind on $layer at $box, sources $sources, nets [expr {$nets eq "" ? "none" : $nets}]"
     if {$nets eq ""} { incr unresolved }
-    set held_here 0
     foreach name $nets {
-        if {![dict exists $routed_set $name]} {
-            dict set named $name 1
-            set held_here 1
-        }
-    }
-    if {$nets ne "" && !$held_here && $pass < $last_pass} {
-        set near [held_nets_near $box $routed_set 0.3]
-        lappend lines "Pass $pass: the marker names only routed nets, so held signal nets with a pin within 0.3 um go too: [expr {$near eq "" ? "none" : $near}]"
-        foreach name $near { dict set named $name 1 }
+        if {![dict exists $routed_set $name]} { dict set named $name 1 }
     }
 }
 set named [dict keys $named]
