@@ -156,6 +156,43 @@ foreach box $boxes {
         dict set markers [lrange $marker 0 3] [lindex $marker 4]
     }
 }
+
+# Markers of the output that a box centered on them confirms
+# check_drc also reports markers that depend on where its box lies. In r24's round 2, M2
+# spacing and end-of-line markers of single nets along y = 3.96 um came back with the region's
+# box in every pass and were not there in a 4 um box centered on them, while every corner
+# marker of the same pass was. So each marker of the output side is checked again in such a
+# box, and only one that comes back there counts.
+if {$side eq "after"} {
+    set half [expr {2 * $dbu}]
+    set confirmed {}
+    set box_only {}
+    foreach {marker nets} $markers {
+        if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)$} [lindex $marker 2] -> x1 y1 x2 y2]} {
+            utl::error FLW 959 "unparsed marker box '[lindex $marker 2]'"
+        }
+        set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+        set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+        set report $folder/centered.rpt
+        file delete $report
+        drt::check_drc -box [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] -output_file $report
+        if {![file exists $report]} { utl::error FLW 952 "check_drc wrote no report for the box around $marker" }
+        set found 0
+        foreach again [read_drc_markers $report] {
+            if {[lrange $again 0 3] eq $marker} { set found 1 }
+        }
+        if {$found} {
+            dict set confirmed $marker $nets
+        } else {
+            lappend box_only $marker
+        }
+    }
+    utl::report "ECO region check, pass $pass, after: [llength $box_only] of [dict size $markers] markers not confirmed in a box centered on them"
+    foreach marker $box_only {
+        utl::report "ECO region check, pass $pass, left out: [string map {\{ "" \} ""} $marker]"
+    }
+    set markers $confirmed
+}
 write_name_list ${stem}_drc_${side}$pass.txt [lmap {marker nets} $markers { list {*}$marker $nets }]
 utl::report "ECO region check, pass $pass, $side: [dict size $markers] markers in the boxes"
 if {$side eq "after"} { exit }
