@@ -267,26 +267,27 @@ $(RESPIN_RESULTS)/base.spef: $(RESPIN_RESULTS)/base.odb $(STAMPS)/respin_extract
 	$(EXTRACT) FLOW_VARIANT=respin RUN_LOG_NAME_STEM=5_9_respin_extract \
 		EXTRACT_DATABASE=$(abspath $<) EXTRACT_SPEF=$(abspath $@)
 
-# The route is then checked around the changed nets against the base, the output and the input
-# each in a process of its own (flow/eco_drc.tcl), since the routing session sees the held nets
-# as fixed metal. New markers start a second route of the same nets, with keep-outs on the held
-# line ends around them, and a second check that must find none. A database that fails is moved
-# aside to respin_drc_failed.odb.
+# The route is then checked around the routed nets against the base, the output and the input
+# each in a process of their own (flow/eco_drc.tcl), since the routing session sees the held nets
+# as fixed metal. As in an ECO round, new markers start a further pass, which makes the change
+# again on the base and routes the last pass's nets together with the held nets that the markers
+# name, each on its base VIA12s, and then a further check. The last of RESPIN_DRC_PASSES checks
+# must find none. A database that fails is moved aside to respin_drc_failed.odb.
 RESPIN_REPORTS := $(WORK)/reports/asap7/rustaq_rc/respin
+RESPIN_DRC_PASSES ?= 5
 RESPIN_ROUTE = $(ROUTER_ENV) $(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/respin.py) RESPIN_INPUT=base.odb ECO_STEM=respin
 RESPIN_DRC = $(ROUTER_ENV) $(RESPIN_ORFS) run RUN_SCRIPT=$(abspath flow/eco_drc.tcl) ECO_INPUT=base.odb ECO_OUTPUT=6_1_fill.odb \
-	ECO_STEM=respin ECO_DRC_PASSES=2
+	ECO_STEM=respin ECO_DRC_PASSES=$(RESPIN_DRC_PASSES)
 $(RESPIN_RESULTS)/6_1_fill.odb: $(RESPIN_RESULTS)/base.spef $(STAMPS)/respin.sum
 	rm -rf $@ $(RESPIN_RESULTS)/respin_drc_failed.odb $(RESPIN_REPORTS)/respin_*routed_nets*.txt $(RESPIN_REPORTS)/respin_drc_*
-	$(RESPIN_ROUTE) RUN_LOG_NAME_STEM=5_9_respin RESPIN_PASS=1
-	test -f $@
-	$(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_after1 ECO_DRC_SIDE=after ECO_DRC_PASS=1 \
-		&& $(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_before1 ECO_DRC_SIDE=before ECO_DRC_PASS=1 \
-		&& { test ! -f $(RESPIN_REPORTS)/respin_drc_routed_nets2.txt || { \
-			$(RESPIN_ROUTE) RUN_LOG_NAME_STEM=5_9_respin_route2 RESPIN_PASS=2 \
-			&& $(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_after2 ECO_DRC_SIDE=after ECO_DRC_PASS=2 \
-			&& $(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_before2 ECO_DRC_SIDE=before ECO_DRC_PASS=2; }; } \
-		|| { test ! -f $@ || mv $@ $(RESPIN_RESULTS)/respin_drc_failed.odb; exit 1; }
+	pass=1; \
+	while $(RESPIN_ROUTE) RUN_LOG_NAME_STEM=5_9_respin_route$$pass RESPIN_PASS=$$pass \
+		&& $(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_after$$pass ECO_DRC_SIDE=after ECO_DRC_PASS=$$pass \
+		&& $(RESPIN_DRC) RUN_LOG_NAME_STEM=5_9_respin_drc_before$$pass ECO_DRC_SIDE=before ECO_DRC_PASS=$$pass; do \
+		pass=$$((pass + 1)); \
+		test -f $(RESPIN_REPORTS)/respin_drc_routed_nets$$pass.txt || exit 0; \
+	done; \
+	test ! -f $@ || mv $@ $(RESPIN_RESULTS)/respin_drc_failed.odb; exit 1
 
 $(RESPIN_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_1_fill.odb $(STAMPS)/final.sum
 	$(RESPIN_ORFS) do-6_final.sdc do-6_report do-gds

@@ -13,7 +13,8 @@ if {$side ni {after before} || ![string is integer -strict $last_pass] || $last_
     utl::error FLW 950 "ECO_DRC_SIDE must be after or before, and ECO_DRC_PASS from 1 to ECO_DRC_PASSES"
 }
 # The output side checks ECO_OUTPUT and the input side ECO_INPUT, then compares. New markers
-# name the nets for the next route by flow/eco_drc_repair.tcl; the last pass must find none.
+# name the nets for the next route by flow/eco_drc_repair.tcl (for the respin, by flow/respin.py);
+# the last pass must find none.
 set stem $::env(REPORTS_DIR)/$::env(ECO_STEM)
 set database [expr {$side eq "after" ? $::env(ECO_OUTPUT) : $::env(ECO_INPUT)}]
 read_db $::env(RESULTS_DIR)/$database

@@ -156,12 +156,11 @@ proc wire_path_shapes {wire} {
 }
 
 # The router writes back every net's wire that is not FIXED, so a held net's own wire is
-# detached from it meanwhile and attached again afterwards, exactly as it was. Pieces in
-# keep_outs join the special wire (see held_keep_outs).
-proc hold_net {net shapes keep_outs} {
+# detached from it meanwhile and attached again afterwards, exactly as it was.
+proc hold_net {net} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
+    foreach shape [wire_path_shapes $wire] {
         if {[lindex $shape 0] eq "via"} {
             lassign $shape -> via x y
             odb::dbSBox_create $swire $via $x $y NONE
@@ -170,137 +169,9 @@ proc hold_net {net shapes keep_outs} {
             odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
         }
     }
-    foreach piece $keep_outs {
-        lassign $piece layer x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-    }
     $wire detach
     $net setSpecial
     return [list $wire $swire]
-}
-
-# Keep-outs of the held line ends
-# The router takes the held wires as fixed metal, but does not check corner spacing against
-# them, nor all of the end-of-line rules (runs r17 and r18: new corner and end-of-line markers
-# that only a check in a fresh process finds). For a second route, each line end of a held net
-# above M1 in a given region (around such markers) gets a stand-in piece in its special wire,
-# 26 nm beyond the end and 4 nm wider than the wire on each side. The router's plain spacing
-# check then keeps new metal on the next track out of the 20 nm corner reach of that end, and
-# new metal on the same track 44 nm from it, over the 31 nm that end-to-end spacing asks. Both
-# sides of a piece exceed the 25 nm end-of-line width, so that no edge of a piece is a line end
-# of its own. The pieces go with the special wires after the route. A piece that would reach
-# within spacing of a box in clear (the fixed access vias of the routed pins) is left out,
-# since the router could not step away from it.
-# Pieces bar legal room, and the router checks the end-of-line keep-outs of its own line ends
-# against their corners. On every held line end within 0.5 um of the changed nets' guides
-# (90,749 pieces on the respin) they left 83 violations after six passes, and on those within
-# 0.5 um of 16 markers (3,980 pieces) still 12 (run r23), so they go only to the line ends
-# within about 0.1 um of a marker.
-# The region is a set of squares of 0.1 um around the given boxes (x0 y0 x1 y1), each widened
-# by half a square.
-set ::keep_out_reach 26
-set ::keep_out_widen 4
-set ::keep_out_square 100
-proc keep_out_region {boxes} {
-    set square $::keep_out_square
-    set margin [expr {$square / 2}]
-    set buckets {}
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        for {set i [expr {($x0 - $margin) / $square}]} {$i <= ($x1 + $margin) / $square} {incr i} {
-            for {set j [expr {($y0 - $margin) / $square}]} {$j <= ($y1 + $margin) / $square} {incr j} {
-                dict set buckets [list $i $j] 1
-            }
-        }
-    }
-    return $buckets
-}
-proc held_keep_outs {shapes region clear} {
-    set square $::keep_out_square
-    set near 0
-    foreach shape $shapes {
-        if {[lindex $shape 0] eq "via"} {
-            lassign [lrange $shape 2 3] x0 y0
-            lassign [lrange $shape 2 3] x1 y1
-        } else {
-            lassign [lrange $shape 2 5] x0 y0 x1 y1
-        }
-        if {[dict exists $region [list [expr {$x0 / $square}] [expr {$y0 / $square}]]]
-            || [dict exists $region [list [expr {$x1 / $square}] [expr {$y1 / $square}]]]} {
-            set near 1
-            break
-        }
-    }
-    if {!$near} { return {} }
-    set boxes {}
-    foreach shape $shapes {
-        if {[lindex $shape 0] eq "via"} {
-            lassign $shape -> via x y
-            foreach box [$via getBoxes] {
-                set layer [$box getTechLayer]
-                if {[$layer getType] ne "ROUTING"} continue
-                lappend boxes [list $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-            }
-        } else {
-            lappend boxes [lrange $shape 1 end]
-        }
-    }
-    set reach $::keep_out_reach
-    set widen $::keep_out_widen
-    set pieces {}
-    foreach box $boxes {
-        lassign $box layer x0 y0 x1 y1
-        if {[$layer getRoutingLevel] < 2} continue
-        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-        foreach side {low high} {
-            if {$horizontal} {
-                set middle [expr {($y0 + $y1) / 2}]
-                if {$side eq "low"} {
-                    set probe [list [expr {$x0 - 1}] $middle]
-                    set piece [list [expr {$x0 - $reach}] [expr {$y0 - $widen}] $x0 [expr {$y1 + $widen}]]
-                } else {
-                    set probe [list [expr {$x1 + 1}] $middle]
-                    set piece [list $x1 [expr {$y0 - $widen}] [expr {$x1 + $reach}] [expr {$y1 + $widen}]]
-                }
-            } else {
-                set middle [expr {($x0 + $x1) / 2}]
-                if {$side eq "low"} {
-                    set probe [list $middle [expr {$y0 - 1}]]
-                    set piece [list [expr {$x0 - $widen}] [expr {$y0 - $reach}] [expr {$x1 + $widen}] $y0]
-                } else {
-                    set probe [list $middle [expr {$y1 + 1}]]
-                    set piece [list [expr {$x0 - $widen}] $y1 [expr {$x1 + $widen}] [expr {$y1 + $reach}]]
-                }
-            }
-            lassign $probe px py
-            if {![dict exists $region [list [expr {$px / $square}] [expr {$py / $square}]]]} continue
-
-            # An end that runs on into more of the net's metal is no line end.
-            set inside 0
-            foreach other $boxes {
-                lassign $other other_layer ox0 oy0 ox1 oy1
-                if {$other_layer eq $layer && $px >= $ox0 && $px <= $ox1 && $py >= $oy0 && $py <= $oy1} {
-                    set inside 1
-                    break
-                }
-            }
-            if {$inside} continue
-
-            lassign $piece cx0 cy0 cx1 cy1
-            set spacing [$layer getSpacing]
-            set blocked 0
-            foreach keep [dict get [dict merge [dict create [$layer getName] {}] $clear] [$layer getName]] {
-                lassign $keep kx0 ky0 kx1 ky1
-                if {$kx0 < $cx1 + $spacing && $kx1 > $cx0 - $spacing && $ky0 < $cy1 + $spacing && $ky1 > $cy0 - $spacing} {
-                    set blocked 1
-                    break
-                }
-            }
-            if {$blocked} continue
-            lappend pieces [list $layer {*}$piece]
-        }
-    }
-    return $pieces
 }
 
 # The router reads the guides of special nets too, and stops (DRT-0218) where they reach no
@@ -341,24 +212,12 @@ proc clear_pin_access {} {
     }
 }
 
-# Returns the names of the nets routed: the given ones and those without a wire. With
-# -keep_outs {REGION CLEAR}, the held line ends in REGION (squares from keep_out_region) get
-# keep-outs (held_keep_outs), CLEAR being a dict of layer name to boxes that they must keep
-# clear of.
+# Returns the names of the nets routed: the given ones and those without a wire.
 proc route_changed_nets {nets args} {
     set block [ord::get_db_block]
-    set keep_outs [expr {[lsearch -exact $args -keep_outs] >= 0}]
-    if {$keep_outs} {
-        set position [lsearch -exact $args -keep_outs]
-        lassign [lindex $args $position+1] region clear
-        set args [lreplace $args $position $position+1]
-        set keep_outs [expr {[dict size $region] > 0}]
-    }
     set routed {}
     foreach net $nets { dict set routed [$net getName] 1 }
     set held {}
-    set pieces 0
-    set pieced_nets 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
         if {[$net getWire] eq "NULL"} {
@@ -367,18 +226,9 @@ proc route_changed_nets {nets args} {
         }
         set guides [net_guides $net]
         $net clearGuides
-        set shapes [wire_path_shapes [$net getWire]]
-        set net_pieces [expr {$keep_outs ? [held_keep_outs $shapes $region $clear] : {}}]
-        if {[llength $net_pieces] > 0} {
-            incr pieces [llength $net_pieces]
-            incr pieced_nets
-        }
-        lappend held $net {*}[hold_net $net $shapes $net_pieces] $guides
+        lappend held $net {*}[hold_net $net] $guides
     }
     utl::report "ECO routing: [dict size $routed] nets routed, [expr {[llength $held] / 4}] held as special nets"
-    if {$keep_outs} {
-        utl::report "ECO routing: $pieces keep-out pieces on the line ends of $pieced_nets held nets near the routed nets"
-    }
     # With -no_pin_access the router takes the access points in the database as they stand.
     if {"-no_pin_access" ni $args} { clear_pin_access }
     set failed [catch {detailed_route {*}$args} message]
@@ -409,7 +259,8 @@ proc write_name_list {path names} {
     close $stream
 }
 # Nets that the round routed (pass 1), and in each later pass those with the held nets that
-# the last region check's new markers named (routed again by flow/eco_drc_repair.tcl)
+# the last region check's new markers named (routed again by flow/eco_drc_repair.tcl, or for
+# the respin by flow/respin.py)
 proc routed_nets_file {pass} {
     set name [expr {$pass == 1 ? "routed_nets" : "drc_routed_nets$pass"}]
     return $::env(REPORTS_DIR)/$::env(ECO_STEM)_$name.txt

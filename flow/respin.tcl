@@ -737,6 +737,23 @@ proc change_figures {label} {
 set changed [lsort -unique [lmap net $touched { if {$net eq "NULL"} continue; set net }]]
 set changed_names [lmap net $changed { $net getName }]
 utl::report "Changed nets: [llength $changed] ([join [lsort $changed_names] " "])"
+
+# Held nets that the region check named
+# From the second pass on, the held nets that the last check's new markers named are routed
+# again with the changed nets (flow/eco_drc.tcl lists both, with the nets that had no wire,
+# which the router takes anyway). They get the same access points and checks below, so that
+# their base VIA12s stay where they are and M1 with them.
+set pass [expr {[info exists ::env(RESPIN_PASS)] ? $::env(RESPIN_PASS) : 1}]
+if {$pass > 1} {
+    set named {}
+    foreach name [read_name_list [routed_nets_file $pass]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { utl::error FLW 997 "Net $name of [routed_nets_file $pass] is not in the base" }
+        if {$net ni $changed && [$net getWire] ne "NULL"} { lappend named $net }
+    }
+    set changed [concat $changed $named]
+    utl::report "Pass $pass: [llength $named] held nets named by the region check routed again ([join [lmap net $named { $net getName }] " "])"
+}
 lassign [report_first_metal "Before the route" $changed] vias_before outside_before
 set metal_before [design_first_metal]
 

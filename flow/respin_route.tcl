@@ -1,4 +1,5 @@
-# Route of the respin's changed nets (flow/respin.py, after flow/respin.tcl)
+# Route of the respin's changed nets and of the held nets that the region check named
+# (flow/respin.py, after flow/respin.tcl)
 
 # Access points as flow/respin.py kept and made them
 # A pin may have several points, the first of which it prefers.
@@ -12,7 +13,6 @@ while {[gets $stream line] >= 0} {
 close $stream
 set access_points {}
 set preferred {}
-set clear {}
 foreach request $access_requests {
     lassign $request iterm layer x y via accesses
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -27,43 +27,23 @@ foreach request $access_requests {
     if {$layer eq "M1"} {
         dict set access_points [list [expr {$ox + $x}] [expr {$oy + $y}]] $name
     }
-    foreach box [[$tech findVia $via] getBoxes] {
-        set via_layer [$box getTechLayer]
-        if {[$via_layer getType] ne "ROUTING" || [$via_layer getRoutingLevel] < 2} continue
-        dict lappend clear [$via_layer getName] [list [expr {$ox + $x + [$box xMin]}] [expr {$oy + $y + [$box yMin]}] \
-            [expr {$ox + $x + [$box xMax]}] [expr {$oy + $y + [$box yMax]}]]
-    }
 }
 
 # Detailed route of the changed nets alone, on those access points only
 if {[info procs route_changed_nets] eq ""} {
     utl::error FLW 988 "flow/eco_steps.tcl has no route_changed_nets, so the changed nets can't be routed alone"
 }
-set drc_file $::env(REPORTS_DIR)/respin_drc.rpt
+set drc_file $::env(REPORTS_DIR)/respin_drc[expr {$pass == 1 ? "" : $pass}].rpt
 file delete $drc_file
 
 # Under openroad -python the router works on one thread unless the count is set once the
 # database is loaded (run r23), whatever -threads said.
 set_thread_count $::env(NUM_CORES)
 
-# Second route: keep-outs on the held line ends around the new markers of the region check
-set pass [expr {[info exists ::env(RESPIN_PASS)] ? $::env(RESPIN_PASS) : 1}]
-set marker_boxes {}
-if {$pass == 2} {
-    foreach marker [read_name_list $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc_new1.txt] {
-        lassign $marker kind layer box
-        if {![regexp {^\((-?[0-9.]+), (-?[0-9.]+)\) - \((-?[0-9.]+), (-?[0-9.]+)\)$} $box -> x0 y0 x1 y1]} {
-            utl::error FLW 997 "Marker box '$box' not understood"
-        }
-        lappend marker_boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
-    }
-    utl::report "Second route: keep-outs around [llength $marker_boxes] new markers of the first route's region check"
-}
-
 # The route stops after a few passes, since a violation that the fixed access points leave can't
 # be repaired by more of them.
-set routed [route_changed_nets $changed -keep_outs [list [keep_out_region $marker_boxes] $clear] \
-    -output_drc $drc_file -verbose 1 -no_pin_access -droute_end_iter 6 -drc_report_iter_step 1]
+set routed [route_changed_nets $changed -output_drc $drc_file -verbose 1 -no_pin_access \
+    -droute_end_iter 6 -drc_report_iter_step 1]
 write_name_list [routed_nets_file $pass] $routed
 
 # The base's access points back on every pin, and the respin's own removed, the pins' further
