@@ -693,12 +693,17 @@ if {![dict exists $chains $port]} {
     utl::error FLW 984 "[$flag_flop getName] SI comes from $port, which starts no chain"
 }
 lassign [dict get $chains $port] end length
+# Hold repair may have put buffers between the QN and the next scan input.
 set flag_out_chain 0
-foreach iterm [$flag getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { set flag_out_chain 1 }
+foreach copy [copies $flag] {
+    set net [lindex $copy 0]
+    if {[llength [$net getBTerms]] > 0} { set flag_out_chain 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { set flag_out_chain 1 }
+    }
 }
-if {!$flag_out_chain && [llength [$flag getBTerms]] == 0} {
-    utl::error FLW 985 "[$flag_flop getName] QN drives no scan input or scan_out port"
+if {!$flag_out_chain} {
+    utl::error FLW 985 "[$flag_flop getName] QN reaches no scan input or scan_out port, even through buffers"
 }
 set lengths [lmap {key value} $chains { lindex $value 1 }]
 set shortest [tcl::mathfunc::min {*}$lengths]
