@@ -385,3 +385,20 @@ before r16 did not record them.
        23 min until killed
      - 12.4 GB (router, first route), 14.7 GB (second route)
      - r23_respin_route.rst
+   * - r25
+     - r24's routed database (``5_route.odb``, before its ECO rounds) as a
+       stand-in base, respin at bf0ba78, 4 threads
+     - respin route in passes, each after the first also routing the held
+       nets that new region-check markers name: 0 router violations and
+       every base VIA12 in place in every pass, M1 as the base's; new
+       markers 19, 5, 2, 1 and 0 after passes 1 to 5, so ``make respin``
+       passed
+     - -10.6 (stand-in base -10.4; mode select 116.9)
+     - -0.02
+     - +11.6 ps at FF
+     - not reported (incremental)
+     - router 0 in every pass; region check 0 new after the fifth pass
+     - as r24's routed database
+     - 1 h 40 min for five passes (route 4 min 13 s to 5 min 24 s)
+     - 15.0 GB (router)
+     - r25_respin_route.rst

@@ -122,7 +122,14 @@ keeps access vias clear of other nets' metal, routes on three threads and
 checks the region as a step of `make respin`: its first route has no router
 violation and keeps M1, but the check finds 16 new corner and end-of-line
 markers, and a second route with keep-outs on the held line ends around
-them still leaves 9 router violations at three places. So no accepted
+them still leaves 9 router violations at three places. Run r25
+(`runs/r25_respin_route.rst`) drops the keep-outs and, as an ECO round
+does, routes the held nets that new markers name again together with the
+changed nets, each on its base VIA12s, in up to five passes. On a
+stand-in base (r24's routed database before its ECO rounds) every route
+was router-clean with every base VIA12 in place and M1 unchanged, and the
+new markers fell from 19 to 0 over five passes, so `make respin` passed
+there. The respin has not been routed on a final base yet, so no accepted
 respin database, final GDS or sign-off exists. Equivalence of the dry
 run's netlist against the patched RTL's synthesis proves every register
 of both changes but leaves 29 CRC registers of the hasher undecided,
@@ -214,7 +221,7 @@ The respin `rustaq_rc_b`, so far (no routed database, so no sign-off):
 | New flip-flop | a spare on an ungated `ring_clk` leaf and scan chain, chains within 5% | `spare_86_flop_0` on `clknet_leaf_72_ring_clk_regs`, chain 13; chains 1,062 to 1,063 | r18 dry run |
 | Mode select setup at SS | no negative slack | +269.3 ps on global-route estimates of the changed nets (trial on r14, extracted: +280.5 ps); +284.6 ps extracted on r23's first route, which the region check rejected | r18 dry run, r23 |
 | Device layers and M1 | unchanged | unchanged; layout XOR passes on V1 and above | r18 route (not clean), GDS written from its rejected database |
-| Detailed route of the changed nets | no violation | first route 0 router violations on 3 threads (8 min 58 s), but 16 new region-check markers (12 corners, 4 end-of-line); second route with keep-outs around them 9 router violations after five passes; not clean (r18: 1 short on M2 and 14 markers) | r23 |
+| Detailed route of the changed nets | no violation | r25 on a stand-in base (r24's routed database): 0 router violations in every pass, all base VIA12 kept; new region-check markers 19, 5, 2, 1 and 0 after passes 1 to 5 (25 held nets routed again in the last), so clean there; not yet run on a final base. r23 on r16's: 16 new markers, keep-outs left 9 router violations | r25, r23 |
 | Equivalence to the patched RTL | proved | every register of both changes proved; 29 hasher CRC registers undecided. Synthesis with the hasher on its own: base against patched RTL, 0 undecided and only the changes' 22 registers differ (synthesized netlists, not a layout) | r18 dry run's netlist, scratch sign-off configuration; r22 on 435d5d1 |
 
 Using the repository
@@ -235,7 +242,7 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make final`, `make views` | final report and GDS, then the hand-off views in `build/rustaq_rc/views/base` (GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner, SDC for each mode, spare-cell map); `FLOW_VARIANT=respin` writes the respin's in `build/rustaq_rc/views/respin` |
 | `make layout-xor` | XOR of the respin's GDS against the base's (`BASE_GDS`, `RESPIN_GDS`) layer by layer, which passes only when every difference lies on V1 and above |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/rustaq_rc.toml` and the project's own checks (`make own-checks`: floorplan, scan, spare and SLVT targets on the final layout, scan shift, four-state reset run, idle power), then `make respin-signoff`: the respin on the base's final layout, its final report, GDS and views, the patched RTL's synthesis, the layout XOR, `signoff run signoff/rustaq_rc_b.toml` and the same own checks on the respin's layout; `SIGNOFF_ARGS=--record` renews both revisions' rows of `runs/signoff.csv` |
-| `make respin`, `make respin-final` | the metal-only respin rustaq_rc_b as `FLOW_VARIANT=respin`: the base's final database (`BASE_RESULTS`) copied and extracted, both late changes from spare cells and tie nets only with the cells, clock leaf, scan chains and V1 enclosures checked, the changed nets routed again on access points clear of other nets' metal (`flow/respin.py`), the route checked around them against the base in processes of their own, with a second route where new markers appear and a stop where any remain, then the final report and GDS; `make respin-dry-run` stops after the global route and times the change on estimates; `make respin-synth` synthesizes the patched tree for equivalence |
+| `make respin`, `make respin-final` | the metal-only respin rustaq_rc_b as `FLOW_VARIANT=respin`: the base's final database (`BASE_RESULTS`) copied and extracted, both late changes from spare cells and tie nets only with the cells, clock leaf, scan chains and V1 enclosures checked, the changed nets routed again on access points clear of other nets' metal (`flow/respin.py`), the route checked around them against the base in processes of their own, with further passes (up to `RESPIN_DRC_PASSES`, 5) that also route the held nets which new markers name, and a stop where any remain after the last, then the final report and GDS; `make respin-dry-run` stops after the global route and times the change on estimates; `make respin-synth` synthesizes the patched tree for equivalence |
 | `make cases` | rewrites `tests/cases` from the reference model |
 | `make unit-sizes` | cells, flip-flops and area of each unit (Yosys, ASAP7 RVT at SS) |
 
