@@ -385,6 +385,28 @@ before r16 did not record them.
        23 min until killed
      - 12.4 GB (router, first route), 14.7 GB (second route)
      - r23_respin_route.rst
+   * - r24
+     - 3610bfe through detailed routing, then the ECO stage restarted with
+       fc119ef, 2b589f2, 0747a9a and be1b644 (the record's table), 12
+       threads
+     - ``make signoff`` of the rate-control fixes from an empty build
+       folder: routed with 0 violations; ECO round 1 clean after three
+       region-check passes (11, 3, 0 new corners); round 2 stopped twice
+       on single-net markers that only the region's box reports, then
+       restarted with the centered-box confirmation; no final database
+       when recorded
+     - -29.0 at global route; -10.4 on the routed extraction, +2.8 after
+       ECO round 1 (the ECO's extraction)
+     - -0.48 at global route, 0.0 after ECO round 1
+     - +29.2 ps after the tree, +11.6 ps after ECO round 1 (FF, budgets
+       at each corner's mean)
+     - 0
+     - route 0 (passes 24,423, 2,366, 1,422, 42, 8, 8, 0)
+     - 16,158 (global route)
+     - 2 h 30 min to the routed database (route 1 h 44 min), ECO round 1
+       42 min
+     - 33.8 GB (detailed route)
+     - r24_rate_fixes.rst
    * - r25
      - r24's routed database (``5_route.odb``, before its ECO rounds) as a
        stand-in base, respin at bf0ba78, 4 threads

@@ -1,0 +1,207 @@
+r24: the base laid out again with the rate-control fixes
+========================================================
+
+The rate controller's two fixes (3610bfe: the QP front keeps each block
+until its QP fires, and a row start reads through a pending row-end write)
+change the base's RTL, so r16's signed-off layout no longer implements it.
+r24 is ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` in a fresh clone
+of 3610bfe on an empty ``build/``, on this session's machine (15 cores,
+47 GB), which runs every stage about 2.3 times as fast as r21's. It was not
+left alone: it was stopped and started again between stages, as the
+table says, and no stage before the one restarted ran again, since the
+content of their inputs did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Files
+     - Stages
+     - Started
+   * - 1
+     - 3610bfe
+     - synthesis to detailed routing
+     - 04:31:48
+   * - 2
+     - fc119ef (ECO region check of up to five passes, stand-alone SDC
+       views); from 07:13 the working tree of bb10e01, which differs only
+       in the views scripts and documents
+     - ECO round 1, stopped in its third route
+     - 07:01:55
+   * - 3
+     - 2b589f2 (the ECO's list of pins without access points empty)
+     - ECO round 1, then round 2, stopped after its fourth pass
+     - 07:36:44
+   * - 4
+     - 0747a9a (held nets around a single-net marker routed again)
+     - ECO round 2, stopped in its third route
+     - 08:32:49
+   * - 5
+     - be1b644 (4c17290: the region check keeps only markers that a box
+       centered on them confirms; the respin route of r25)
+     - ECO round 2 and what follows
+     - 08:56:48
+
+Stages to the routed database
+-----------------------------
+
+.. code-block:: text
+
+   Step                                      Wall time  Peak (GB)
+   1_1_yosys_canonicalize                   0 min 03 s        0.1
+   1_2_yosys                                2 min 14 s        0.6
+   1_synth                                  0 min 09 s        0.7
+   2_1_floorplan                            1 min 01 s        1.0
+   2_2_floorplan_macro                      0 min 07 s        0.6
+   2_3_floorplan_tapcell                    0 min 08 s        0.5
+   2_4_floorplan_pdn                        0 min 10 s        0.6
+   3_1_place_gp_skip_io                     0 min 08 s        0.6
+   3_2_place_iop                            0 min 09 s        0.6
+   3_3_place_gp                             4 min 31 s        1.8
+   3_4_place_resized                        2 min 01 s        1.2
+   3_5_place_dp                             2 min 36 s        1.3
+   3_6_place_repair_timing                  2 min 23 s        1.3
+   4_1_cts                                 17 min 54 s        2.3
+   5_1_grt                                  7 min 16 s        3.5
+   5_2_route                           1 h 43 min 55 s       33.0
+   5_3_fillcell                             0 min 11 s        0.9
+
+Synthesis gave 16,909.7 um2 of cells and macros (r22's synthesis of the
+RTL before the fixes: 16,830.8 um2, so the start register, the waiting
+activity and the sixteen row-end flags cost 78.9 um2, 0.5%). The new
+netlist gives a new placement, so nothing below is comparable cell for
+cell with r16 or r21.
+
+The tree stage (``flow/clock_repair.tcl``) ended with setup +20.1 ps at
+SS and hold +29.2 ps at FF in ``func`` and +29.2 ps in ``shift`` (r21:
++11.8, +19.7 and +19.7 ps), ``clk``'s mean register arrival 523.7 ps at
+SS and 304.5 ps at FF, the port registers of ``clk`` within 29.7 ps of
+the mean at SS (limit 47.6 ps), and register clock-pin slew at most
+68.7 ps at SS. The global route had no overflow (M2 65.4% used, M3 43.5%,
+M4 50.1%) and read setup -29.0 ps, TNS -0.48 ns at SS on its estimates
+(r21: TNS -0.40 ns); the standard cells cover 16,158 um2 there (r21:
+16,141 um2).
+
+Detailed routing took 1 h 44 min on 12 threads at a peak of 33.8 GB
+(r21: 2 h 31 min on the slower machine). Violations after each pass:
+
+.. code-block:: text
+
+   24,423   2,366   1,422   42   8   8   0
+
+The last eight (end-of-line and spacing on M3 and M4, one recheck on M2)
+took three passes, two of them on one thread, 26 minutes in all. The
+routed database was written 2 h 30 min after the start.
+
+``runs/r24_route_units.png`` is the routed database drawn by
+``scripts/placement_picture.py --clock``, in the README's colors. The
+units sit as in r16 and r21 (transform in the north-west, ring in the
+north-east, rate control in the south-east, hasher between the south-west
+SRAMs), and the crossed lines in the transform's corner are again one
+clock buffer level whose drivers and loads lie on opposite sides, as in
+r16 and r21; that was not traced further.
+
+ECO round 1
+-----------
+
+The ECO's extraction of the routed database read, before any edit:
+
+.. code-block:: text
+
+   Routed: setup -10.4 ps (TNS -23.0 ps), hold 7.9 ps
+   Port budgets at each corner's mean: setup -10.4 ps (TNS -23.0 ps), hold 11.5 ps
+   Clock-pin slew at SS: 3 nets with pins over 62.0 ps, worst 71.0 ps
+   Repaired, extracted parasitics and unrouted new nets: setup 9.1 ps (TNS 0.0 ps), hold 11.5 ps
+   ECO: 55 nets to route again
+   ECO routing: 111 nets routed, 107319 held as special nets
+   After the ECO: setup 2.8 ps (TNS 0.0 ps), hold 11.6 ps
+
+The route of the round took 1 min 45 s. Its region check (part 2) found
+18 new markers in pass 1 and 9 in pass 2. Six of the 18 lay on the three
+nets that ``flow/eco_access_pins.txt`` makes the round route anew from
+its first attempt (``net13140``, ``net13169``, ``net13203``): those
+scan-enable pins had no access point in r11 and r15, on the placement
+that r16 and r21 shared, but in r24's placement they had one. Four of
+the six were M2 spacing and end-of-line keep-out of ``net13169`` against
+itself at (181.14, 75.78), which name no held net, so no later pass could
+route them away, and pass 2 found them again unchanged:
+
+.. code-block:: text
+
+   Pass 1: markers before 152, after 170, new 18, gone 0
+   Pass 1: new Metal Spacing on M2 at (181.1390, 75.7800) - (181.1470, 75.7980), sources net:net13169, nets net13169
+   Pass 2: markers before 152, after 161, new 9, gone 0
+   Pass 2: new Metal Spacing on M2 at (181.1390, 75.7800) - (181.1470, 75.7980), sources net:net13169, nets net13169
+
+The run was stopped in the third route, the list emptied for a new
+placement (2b589f2), and the stage started again (part 3). Round 1 then
+changed 52 nets (108 routed) with the same figures, and its region check
+ended clean:
+
+.. code-block:: text
+
+   ECO: 52 nets to route again
+   After the ECO: setup 2.8 ps (TNS 0.0 ps), hold 11.6 ps
+   Pass 1: markers before 131, after 142, new 11, gone 0
+   Pass 2: markers before 131, after 134, new 3, gone 0
+   Pass 3: markers before 131, after 131, new 0, gone 0
+
+Every one of the 14 new markers was a corner between a routed net and a
+held one. The round took 42 minutes with its extraction and three
+passes.
+
+ECO round 2
+-----------
+
+Round 2 resized one cell and changed two nets (58 routed, the rest of
+them nets without a wire). Its setup read +9.1 ps after the repair. Its
+first check found 5 new markers, four of them M2 spacing and end-of-line
+keep-out of ``net12942`` against itself at (180.53, 3.96), and passes 2
+to 4 found those four again unchanged, since they name no held net. The
+run was stopped after pass 4 (it would have stopped at FLW-0954 after
+pass 5).
+
+A first answer (0747a9a) routed again the held signal nets with a pin
+within 0.3 um of such a marker. In the second pass of round 2 run so
+(part 4) that routed 17 more nets and made 21 new corner markers, among
+them another single-net end-of-line keep-out in the same band
+(``_044139_`` at (180.62, 3.96)), so it was reverted (b73a6bb).
+
+These single-net markers depend on the box that ``drt::check_drc`` is
+given. On the round's database after its second route, checked by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Region's box (12.0 by 13.5 um)
+     - Same box grown by 2 um
+     - 4 um box centered on it
+     - 6 um box around it
+   * - Corner markers of pass 2 (7 tried)
+     - reported
+     - reported
+     - reported, all 7
+     - reported, all 7
+   * - End-of-line keep-out of ``_044139_`` at (180.62, 3.96)
+     - reported
+     - reported
+     - not reported
+     - not reported
+   * - Spacing and end-of-line of ``net12942`` at (180.53, 3.96)
+     - reported
+     - not tried
+     - not reported
+     - not reported
+
+All 13 markers that the centered boxes do not confirm lie in one band,
+y = 3.96 to 4.00 um. Sign-off's routing check also leaves out markers of
+``drt::check_drc`` that come from its own tile edges. Since 4c17290 the
+output side of the region check checks each of its markers again in a
+4 um box centered on it and keeps only those that come back; on that
+database it left out the 13 and kept the 12 corner markers, in 100 s.
+Round 2 was started again with it (part 5), keeping round 1's database:
+the stage stamp was rewritten first and ``5_4_eco.odb`` touched after
+it, since the ECO's input files had changed only in the region check
+and in the respin's keep-out code, which round 1 does not use, and the
+new check can only leave markers out.

@@ -21,11 +21,55 @@ left out). The render of the final GDS is `runs/r16_signed_off.png`.
 Status
 ------
 
-The base revision `rustaq_rc` is signed off on run r16's layout, and the
-metal-only respin `rustaq_rc_b` is not signed off yet. Release 1.0 has not
-been declared.
+No layout signed off so far implements the RTL of this commit. The base
+revision `rustaq_rc` was signed off on run r16's layout, which is built
+from the RTL as it stood before 3610bfe, and the rate controller has
+changed since (below). The metal-only respin `rustaq_rc_b` is not signed
+off. Release 1.0 has not been declared.
 
-Base. Run r16 (`runs/r16_clean_rebuild.rst`) is `make signoff
+Changes since r16's sign-off that a new layout must carry:
+
+- Rate control (3610bfe). A block that started while the block before it
+  still waited for its QP overwrote the QP front, so two blocks got one
+  QP and every later block took the QP of the block after it (seen at
+  `NUM_QP` = 6 with bits beats at one phase of the block time). A block
+  start now waits in a start register, with its activity, until the
+  front is free. A row start that followed a row-end write of the same
+  entry by the session's previous block (a one-row frame after another)
+  read the word before that write; it now takes offset zero without a
+  read, as the written word gives. The bench's `feedback_burst` run
+  carries the first case at `NUM_QP` = 3, `make bench-num-qp6` runs it at
+  `NUM_QP` = 6, and `row_end` carries the second; each failed on the RTL
+  before 3610bfe. Synthesis grows by 78.9 um2 (0.5%, r24).
+- Hand-off constraints. `make views` writes an SDC for each mode and
+  corner that loads on its own: port budgets resolved to plain delays
+  from the clock port, on the late and early arrivals of the register
+  that sign-off's budgets count from, case analysis fixed, no sourced
+  library and no environment switch, and reads each one alone in OpenSTA
+  (`doc/integration.rst`, Constraint views). It has run on r24's routed
+  database and on a clock-tree database, not yet on a final layout
+  (`runs/own_checks.rst`).
+- The interface document and the specification state the feedback rate,
+  overshoot spacing, decision latency under a backlog, back-pressure
+  limits, timing figures for a host and the rules that were missing.
+
+Base at this commit: run r24 (`runs/r24_rate_fixes.rst`), `make signoff`
+from an empty `build/` on this machine (15 cores, 47 GB), restarted
+between stages with later files as the record lists. It reached the
+routed database in 2 h 30 min with 0 global-route overflow and 0
+detailed-route violations (1 h 44 min at a peak of 33.8 GB). ECO round 1
+read setup +2.8 ps at SS and hold +11.6 ps at FF on the ECO's extraction
+after its route, and its region check ended clean after three passes
+(11, 3 and 0 new corner markers), once the ECO no longer routed anew
+three scan-enable nets that an earlier placement had needed (2b589f2).
+Round 2 then met markers that `drt::check_drc` reports only with the
+region's box (net12942's own M2 spacing along y = 3.96 um), which no
+route can clear; the region check now keeps only markers that a box
+centered on them confirms (4c17290). r24 had no final database, views or
+sign-off when this was written, so no figure of the targets table comes
+from it.
+
+r16, the signed-off layout of the earlier RTL. Run r16 (`runs/r16_clean_rebuild.rst`) is `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone on the pinned 12 threads: d9aa1dd
 through detailed routing, the ECO rounds 1 to 4 of 41af937 and round 5 of
 8fe5074. Its sign-off failed only on the two rows of `signoff/pending`,
@@ -35,12 +79,13 @@ PASS, 28 checks passing in both modes at SS, TT and FF, and
 `runs/signoff.csv` holds its figures. Setup has +5.6 ps at SS and hold
 +5.2 ps at FF in both modes; the clock-pin slew is 56.8 ps at TT, the
 port-register spread 34.4 ps at SS and the IR drop 1.10 % / 1.09 %. The
-project's own checks passed on that layout. Every base figure in this
-README and in the targets table comes from r16, made with the files of
-8fe5074.
+project's own checks passed on that layout. Every base layout figure in
+this README and in the targets table comes from r16, made with the files
+of 8fe5074, which rebuild it; the present files give another layout.
+`flow/eco_access_pins.txt` held that placement's three pins until
+2b589f2.
 
-Since then the base flow has changed, so `make signoff` of this commit
-would not rebuild r16's layout. Run r21 (`runs/r21_release_run.rst`) is
+Run r21 (`runs/r21_release_run.rst`) is
 the first whole run of the changed flow, `make signoff` in a fresh clone
 on an empty `build/`, started at 351ccff and restarted twice between
 stages with later files (the routing stages with jemalloc from 4cfc62a,
@@ -71,8 +116,8 @@ third, its last, so r21 has no ECO output and no sign-off. The changes since r16
   new marker names, and stops where markers remain (r20,
   `runs/r20_eco_drc.rst`). On r17's round 5 the second route cleared the
   3 markers but made 2 new M2 corners against other held nets, so that
-  round would stop. Whether the sign-off deck counts these corners as
-  errors has not been checked.
+  round would stop. Sign-off's routing check runs the router's checker
+  over the whole design and allows no marker, so such corners fail it.
 - The tree stage now makes the fixes that r16's ECO rounds 2 to 5 made
   (r19, `runs/r19_preroute_closure.rst`, judged at the tree stage and
   global route on r16's placement, not routed): port-register clock-pin
@@ -88,15 +133,15 @@ third, its last, so r21 has no ECO output and no sign-off. The changes since r16
   take their input as it is when the round before routed nothing, and a
   round that routed nothing skips its region check (eb17d13). The
   region check runs up to five passes, each routing again the last
-  pass's nets with the held nets that its new markers name (00d7061).
-  Neither ECO change had finished a run when this was written (r21's ECO
-  stage uses them).
+  pass's nets with the held nets that its new markers name (00d7061,
+  b525513); r24's round 1 ended clean in three.
 - `make signoff` goes on to the respin (`make respin-signoff`, fa48999).
 
-What the open work asks of the base and is not done: one `make signoff`
-from an empty `build/`, left alone, to SIGNOFF PASS in at most one ECO
-round within five hours, and +10 ps of hold at FF in the signed-off
-layout.
+What the open work asks and is not done: one `make signoff` of the
+present RTL from an empty `build/`, left alone, to SIGNOFF PASS of both
+revisions, with the respin built on that base, its equivalence proved
+and its layout XOR passing, and the views of both revisions written from
+their final layouts.
 
 Respin. Both late changes are patches in `eco/rustaq_rc_b`, which `make
 respin-tree` applies to a copy of the tree: the RTL and the interface
@@ -193,6 +238,10 @@ it and read 9.45%.
 Targets and results
 -------------------
 
+The layout figures are r16's, the signed-off layout of the RTL before
+3610bfe; the mutant and coverage figures are the present RTL's. No
+layout of the present RTL has been signed off (r24 is under way).
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS | no negative slack | +5.6 ps | r16 sign-off |
@@ -209,8 +258,8 @@ Targets and results
 | Spare cells | 2% of cell area, 25 um reach | 2.60%, worst reach 16.6 um | r16 own check |
 | Scan | 16 chains within 5% | 1,062 to 1,063; scan shift passes on every chain | r16 own check |
 | SLVT share | at most 25% | 0% | r16 own check |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (survivors 8, 13, 25), control 20 of 20, pass (r16 sign-off). With the clock-gate bench (`tb/rustaq_rc_gate_monitor.sv`, an extra bench, which a release does not count): 29 of 30 (survivor 8, the unreachable activity clamp), control 19 of 20 (survivor 106, `u_input.block_start` stuck at 1 in front of `u_rate.front_session`, which no input can reach, argued in `tb/README.rst`); on 351ccff, with the same RTL and benches, the check proved 106 equivalent and gave 29 of 30 and control 20 of 20, and on 20169ed (RTL and benches again the same, machine load about 11) it counted 106 as a survivor again, control 19 of 20, with an empty proof log for it; with `--seed 2` 27 of 30 (was 23; `tb/README.rst`) | `signoff run --only lock,design,bench,coverage,mutants` on 001f40a and 351ccff; seed 2 on d9a27b2 |
-| Coverage | 90% of lines and branches | 99.6% / 98.6% | r16 sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 8, the unreachable activity clamp), control 19 of 20 (survivor 106, `u_rate.start_take` stuck at 1 as the load of `u_rate.front_session`, which needs a block to fire 18 cycles after its start, against at most 16 at `NUM_QP` = 3, argued in `tb/README.rst`); the design's own bench alone 27 of 30 and 19 of 20, pass. r16 sign-off on the earlier RTL: 27 of 30, control 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 3` on d6f497a (present RTL and benches) |
+| Coverage | 90% of lines and branches | 99.3% / 98.3% by the design's own bench (r16 sign-off on the earlier RTL: 99.6% / 98.6%) | `signoff run --only ...,coverage,mutants` on d6f497a |
 
 The respin `rustaq_rc_b`, so far (no routed database, so no sign-off):
 
