@@ -393,18 +393,17 @@ before r16 did not record them.
        folder: routed with 0 violations; ECO round 1 clean after three
        region-check passes (11, 3, 0 new corners); round 2 stopped twice
        on single-net markers that only the region's box reports, then
-       restarted with the centered-box confirmation; no final database
-       when recorded
-     - -29.0 at global route; -10.4 on the routed extraction, +2.8 after
-       ECO round 1 (the ECO's extraction)
-     - -0.48 at global route, 0.0 after ECO round 1
-     - +29.2 ps after the tree, +11.6 ps after ECO round 1 (FF, budgets
-       at each corner's mean)
+       clean in two passes with the centered-box confirmation; rounds 3
+       to 5 changed nothing; SIGNOFF PASS of the base
+     - +9.1 (sign-off; -29.0 at global route, -10.4 on the routed
+       extraction)
+     - 0.0
+     - +10.6 ps at FF in both modes (sign-off)
      - 0
      - route 0 (passes 24,423, 2,366, 1,422, 42, 8, 8, 0)
-     - 16,158 (global route)
+     - 16,046.0 (sign-off)
      - 2 h 30 min to the routed database (route 1 h 44 min), ECO round 1
-       42 min
+       42 min, round 2 about 18 min, sign-off 15 min
      - 33.8 GB (detailed route)
      - r24_rate_fixes.rst
    * - r25

@@ -205,3 +205,131 @@ the stage stamp was rewritten first and ``5_4_eco.odb`` touched after
 it, since the ECO's input files had changed only in the region check
 and in the respin's keep-out code, which round 1 does not use, and the
 new check can only leave markers out.
+
+With the confirmation, round 2 (part 5) ended clean in two passes:
+
+.. code-block:: text
+
+   ECO region check, pass 1, after: 22 of 23 markers not confirmed in a box centered on them
+   Pass 1: markers before 18, after 1, new 1, gone 0
+   ECO route 2: 58 nets of the round and 1 held nets named by new markers: net12887
+   ECO region check, pass 2, after: 22 of 22 markers not confirmed in a box centered on them
+   Pass 2: markers before 18, after 0, new 0, gone 18
+
+The one confirmed marker was the corner between ``net12887`` and
+``net12943`` that part 3 had also found. The input side is not filtered,
+so its 18 markers in the same boxes, none of which the output side
+confirms, count as gone; they are of the kind that r21's record counted
+as 286 markers which the router's own count leaves out.
+
+Rounds 3 to 5
+-------------
+
+Round 3 changed nothing and routed nothing, round 4 therefore took its
+input as it was, and round 5 (port-register clock pins) moved no
+register and changed nothing:
+
+.. code-block:: text
+
+   5_6_eco: Port budgets at each corner's mean: setup 9.1 ps (TNS 0.0 ps), hold 11.6 ps
+   5_6_eco: ECO: nothing changed, detailed routing left out
+   ECO round 5_7_eco: round 5_6_eco routed nothing, so 5_6_eco.odb is taken as it is
+   5_8_eco: Port registers moved onto buffers of their own: 0
+   5_8_eco: After the ECO: setup 9.1 ps (TNS 0.0 ps), hold 11.6 ps
+
+On the ECO's extraction the layout therefore leaves the ECO with setup
++9.1 ps at SS, hold +11.6 ps at FF in ``func`` and in ``shift`` (port
+budgets at each corner's mean), and register clock-pin slew at most
+61.2 ps at SS.
+
+Final report and views
+----------------------
+
+The final report read setup +9.13 ps at SS with no negative endpoint,
+and 16,159 um2 of standard cells (63% of the core with the macros). The
+views stage wrote the four stand-alone SDC views from the final layout's
+own extraction, and ``make check-sdc-views`` read each alone:
+
+.. code-block:: text
+
+   SDC VIEW PASS: rustaq_rc_func_slow.sdc, clocks clk ring_clk
+   SDC VIEW PASS: rustaq_rc_func_fast.sdc, clocks clk ring_clk
+   SDC VIEW PASS: rustaq_rc_shift_slow.sdc, clocks clk ring_clk
+   SDC VIEW PASS: rustaq_rc_shift_fast.sdc, clocks clk ring_clk
+
+At SS the budgets of ``clk`` count from
+``u_transform.g_read[0].g_entry[3].along_column[98]``, whose clock
+arrives 523.9 ps late and 457.0 ps early, and those of ``ring_clk`` from
+``u_ring.u_node.ring_out_data[4]`` (553.7 and 489.4 ps); so
+``pix_data`` reads ``-max 903.9`` and ``-min 457.0`` against the 380 ps
+budget. The views of the respin were not reached.
+
+Sign-off
+--------
+
+``signoff run signoff/rustaq_rc.toml -j 12 --record`` on the final
+layout, from ``make signoff`` with be1b644's files:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 356 s
+   PASS  routing      5 of 5 items passed, 868 s
+   PASS  clocks       16 of 16 items passed, 825 s
+   PASS  drc          3 of 3 items passed, 763 s
+   PASS  ir           2 of 2 items passed, 817 s
+   SIGNOFF PASS rustaq_rc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The IR items read ``1.0931 % (at most 2), 7.65 mV at
+u_output.u_decision_fifo.u_macro`` on VDD and ``1.0901 %`` on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r16 (RTL before 3610bfe)
+     - r24
+   * - Setup at SS
+     - +5.6 ps
+     - +9.1 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +5.2 ps
+     - +10.6 ps
+   * - Clock-pin slew at TT
+     - 56.8 ps
+     - 46.0 ps
+   * - Port-register spread
+     - 34.4 ps
+     - 37.9 ps
+   * - IR drop, VDD and VSS
+     - 1.10% and 1.09%
+     - 1.09% and 1.09%
+   * - Cell area (sign-off)
+     - 15,014.1 um2
+     - 16,046.0 um2
+   * - Wire length
+     - 584,832 um
+     - 611,349 um
+   * - Mutants, all and control
+     - 27 of 30, 20 of 20
+     - 29 of 30, 19 of 20
+
+The cell area is 6.9% above r16's, mostly the 30 ps hold margin of the
+tree stage (r19). The project's own checks then passed on the layout:
+floorplan and placement targets, scan (16 chains of 1,065 and 1,066,
+every chain shifted exactly), spare cells (2.43%, worst reach 16.6 um),
+SLVT (0%) and the four-state reset run. The idle-power check was still
+running, and the respin (``make respin-signoff``) had not started, when
+this record was written, so neither is recorded here.
+
+Not run or not shown
+--------------------
+
+- The respin on r24's layout, its views, XOR, equivalence and sign-off.
+- The idle-power check on r24's layout.
+- ``make signoff`` of one commit, left alone: r24 was restarted five
+  times between stages, and its ECO round 1 ran with the region check of
+  2b589f2, before the centered-box confirmation. With the confirmation
+  that round might route fewer nets, so this commit's ``make signoff``
+  has not been shown to give r24's layout.
+- The region check's input side keeps the box-dependent markers, which
+  then count as gone; nothing relies on that count.

@@ -9,25 +9,33 @@ with a QP for every block, and keeps up to sixteen game sessions within
 their slice budgets. It is one flat ASAP7 block, `rustaq_rc`, at 1.05 GHz
 with nine SRAM macros.
 
-![Run r16's final layout with each unit's cells in its own color and the clock tree in black](runs/r16_units.png)
+![Run r24's routed layout with each unit's cells in its own color and the clock tree in black](runs/r24_route_units.png)
 
-The picture is drawn from run r16's final database by `scripts/placement_picture.py --clock`.
-Colors: input red, hasher green, palette yellow, transform blue, levels orange, mode purple,
-rate control cyan, output magenta, ring maroon, spare groups brown, SRAMs dark grey, and
-combinational cells that flat synthesis left without a unit name light grey. Black dots are
-clock buffers and gates, joined by lines to their drivers (the leaf nets to the registers are
-left out). The render of the final GDS is `runs/r16_signed_off.png`.
+The picture is drawn from run r24's routed database (before its ECO
+rounds) by `scripts/placement_picture.py --clock`.
+Colors: input red, hasher green, palette yellow, transform blue, levels
+orange, mode purple, rate control cyan, output magenta, ring maroon, spare
+groups brown, SRAMs dark grey, and combinational cells that flat synthesis
+left without a unit name light grey. Black dots are clock buffers and
+gates, joined by lines to their drivers (the leaf nets to the registers
+are left out).
 
 Status
 ------
 
-No layout signed off so far implements the RTL of this commit. The base
-revision `rustaq_rc` was signed off on run r16's layout, which is built
-from the RTL as it stood before 3610bfe, and the rate controller has
-changed since (below). The metal-only respin `rustaq_rc_b` is not signed
-off. Release 1.0 has not been declared.
+The base revision `rustaq_rc` is signed off on run r24's layout, which
+implements the RTL of this commit: `signoff run signoff/rustaq_rc.toml
+--record` gave SIGNOFF PASS, 28 checks passing in both modes at SS, TT
+and FF, with setup +9.1 ps at SS and hold +10.6 ps at FF, and the
+project's own checks that had finished passed (below). r24 was restarted
+between stages with later files, and its ECO round 1 ran with the region
+check of 2b589f2, so `make signoff` of this commit has not been shown to
+give r24's layout again. The metal-only respin `rustaq_rc_b` is not
+signed off: it has not been built on r24's layout yet. Release 1.0 has
+not been declared. r16's layout, signed off before, implements the RTL
+as it stood before 3610bfe.
 
-Changes since r16's sign-off that a new layout must carry:
+Changes since r16's sign-off, all in r24's layout:
 
 - Rate control (3610bfe). A block that started while the block before it
   still waited for its QP overwrote the QP front, so two blocks got one
@@ -54,20 +62,22 @@ Changes since r16's sign-off that a new layout must carry:
   limits, timing figures for a host and the rules that were missing.
 
 Base at this commit: run r24 (`runs/r24_rate_fixes.rst`), `make signoff`
-from an empty `build/` on this machine (15 cores, 47 GB), restarted
-between stages with later files as the record lists. It reached the
-routed database in 2 h 30 min with 0 global-route overflow and 0
-detailed-route violations (1 h 44 min at a peak of 33.8 GB). ECO round 1
-read setup +2.8 ps at SS and hold +11.6 ps at FF on the ECO's extraction
-after its route, and its region check ended clean after three passes
-(11, 3 and 0 new corner markers), once the ECO no longer routed anew
-three scan-enable nets that an earlier placement had needed (2b589f2).
-Round 2 then met markers that `drt::check_drc` reports only with the
-region's box (net12942's own M2 spacing along y = 3.96 um), which no
-route can clear; the region check now keeps only markers that a box
-centered on them confirms (4c17290). r24 had no final database, views or
-sign-off when this was written, so no figure of the targets table comes
-from it.
+from an empty `build/` on this machine (15 cores, 47 GB), started at
+3610bfe and restarted between stages with the files of fc119ef,
+2b589f2, 0747a9a and be1b644 as the record lists; the sign-off and the
+stages after ECO round 2 ran with be1b644. It reached the routed database
+in 2 h 30 min with 0 global-route overflow and 0 detailed-route
+violations (1 h 44 min at a peak of 33.8 GB). ECO round 1 ended clean
+after three region-check passes (11, 3 and 0 new corner markers), once
+the ECO no longer routed anew three scan-enable nets that an earlier
+placement had needed (2b589f2). Round 2 met single-net markers that
+`drt::check_drc` reports only with the region's box, which no route can
+clear; the region check now keeps only markers that a box centered on
+them confirms (4c17290), and round 2 then ended clean in two passes.
+Rounds 3 to 5 changed nothing. Sign-off's routing check, which runs the
+router's checker over the whole design, found no marker. The views stage
+wrote the stand-alone SDC views from the final layout and read each
+alone. `runs/signoff.csv` holds r24's base figures.
 
 r16, the signed-off layout of the earlier RTL. Run r16 (`runs/r16_clean_rebuild.rst`) is `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone on the pinned 12 threads: d9aa1dd
@@ -137,11 +147,10 @@ third, its last, so r21 has no ECO output and no sign-off. The changes since r16
   b525513); r24's round 1 ended clean in three.
 - `make signoff` goes on to the respin (`make respin-signoff`, fa48999).
 
-What the open work asks and is not done: one `make signoff` of the
-present RTL from an empty `build/`, left alone, to SIGNOFF PASS of both
-revisions, with the respin built on that base, its equivalence proved
-and its layout XOR passing, and the views of both revisions written from
-their final layouts.
+What the open work asks and is not done: the respin built on r24's
+layout, its equivalence proved, its layout XOR passing, its views and
+SIGNOFF PASS; and one `make signoff` of a single commit from an empty
+`build/`, left alone, that gives both revisions again.
 
 Respin. Both late changes are patches in `eco/rustaq_rc_b`, which `make
 respin-tree` applies to a copy of the tree: the RTL and the interface
@@ -238,26 +247,25 @@ it and read 9.45%.
 Targets and results
 -------------------
 
-The layout figures are r16's, the signed-off layout of the RTL before
-3610bfe; the mutant and coverage figures are the present RTL's. No
-layout of the present RTL has been signed off (r24 is under way).
+The base figures come from r24's sign-off and own checks, on the RTL of
+this commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS | no negative slack | +5.6 ps | r16 sign-off |
-| Hold in func | no negative slack | +5.2 ps at FF (`dec_taken` +11.5 ps) | r16 sign-off |
-| Hold in shift | no negative slack | +8.0 ps at SS, +10.0 ps at TT, +5.2 ps at FF | r16 sign-off |
-| Detailed route | no violation | 0 (r16: 7 passes, 3 h 58 min on 12 threads, 39.6 GB; its ECO round 5: 5 passes, 2 h 12 min, 45.5 GB) | r16 sign-off routing check |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 72 of 360 windows) | r16 sign-off |
-| Throughput | 16 cycles per block | 16 | r16 sign-off, bench `workload` |
-| Decision latency | at most 31 cycles | 28 | r16 sign-off, bench `workload` |
-| Port-register clock spread | 5% of the period (47.6 ps) | 34.4 ps at SS | r16 sign-off |
-| Clock-pin slew | 60 ps at TT | 56.8 ps | r16 sign-off |
-| Idle standard-cell power | at most 15% of full load | 9.48% (3.279 of 34.573 mW) | r16 own check |
-| Static IR drop | at most 2% per rail | 1.10% VDD, 1.09% VSS, with 16 um bump pads (r13 with one point a bump: 1.48% and 2.18%) | r16 sign-off |
-| Spare cells | 2% of cell area, 25 um reach | 2.60%, worst reach 16.6 um | r16 own check |
-| Scan | 16 chains within 5% | 1,062 to 1,063; scan shift passes on every chain | r16 own check |
-| SLVT share | at most 25% | 0% | r16 own check |
+| Setup at SS | no negative slack | +9.1 ps (r16 on the earlier RTL: +5.6 ps) | r24 sign-off |
+| Hold in func | no negative slack | +10.6 ps at FF, +20.0 ps at TT, +35.2 ps at SS | r24 sign-off |
+| Hold in shift | no negative slack | +35.2 ps at SS, +20.0 ps at TT, +10.6 ps at FF | r24 sign-off |
+| Detailed route | no violation | 0, and no marker in sign-off's routing check (r24: 7 passes, 1 h 44 min on 12 threads, 33.8 GB; ECO rounds 1 and 2 routed only their nets, region checks clean after 3 and 2 passes) | r24 sign-off |
+| DRC, LVS | no error beyond a stock block's | pass, 0 DRC violations (the deck on 72 of the die's 360 windows) | r24 sign-off |
+| Throughput | 16 cycles per block | 16 | r24 sign-off, bench `workload` |
+| Decision latency | at most 31 cycles | 28 | r24 sign-off, bench `workload` |
+| Port-register clock spread | 5% of the period (47.6 ps) | 37.9 ps | r24 sign-off |
+| Clock-pin slew | 60 ps at TT | 46.0 ps | r24 sign-off |
+| Idle standard-cell power | at most 15% of full load | 9.48% (3.279 of 34.573 mW) on r16's layout; r24's own check was still running when this was written | r16 own check |
+| Static IR drop | at most 2% per rail | 1.09% VDD, 1.09% VSS, with 16 um bump pads | r24 sign-off |
+| Spare cells | 2% of cell area, 25 um reach | 2.43% (389.7 of 16,046.0 um2), worst reach 16.6 um | r24 own check |
+| Scan | 16 chains within 5% | 1,065 to 1,066 (0.1%); scan shift passes on every chain, 17,048 flip-flops | r24 own checks |
+| SLVT share | at most 25% | 0% | r24 own check |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30 (survivor 8, the unreachable activity clamp), control 19 of 20 (survivor 106, `u_rate.start_take` stuck at 1 as the load of `u_rate.front_session`, which needs a block to fire 18 cycles after its start, against at most 16 at `NUM_QP` = 3, argued in `tb/README.rst`); the design's own bench alone 27 of 30 and 19 of 20, pass. r16 sign-off on the earlier RTL: 27 of 30, control 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants -j 3` on d6f497a (present RTL and benches) |
 | Coverage | 90% of lines and branches | 99.3% / 98.3% by the design's own bench (r16 sign-off on the earlier RTL: 99.6% / 98.6%) | `signoff run --only ...,coverage,mutants` on d6f497a |
 
