@@ -317,15 +317,21 @@ The cell area is 6.9% above r16's, mostly the 30 ps hold margin of the
 tree stage (r19). The project's own checks then passed on the layout:
 floorplan and placement targets, scan (16 chains of 1,065 and 1,066,
 every chain shifted exactly), spare cells (2.43%, worst reach 16.6 um),
-SLVT (0%) and the four-state reset run. The idle-power check was still
-running, and the respin (``make respin-signoff``) had not started, when
-this record was written, so neither is recorded here.
+SLVT (0%), the four-state reset run and idle power:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains, 17048 of 17048 scan flip-flops, each chain its traced length and inversion
+   XCHECK PASS: pix_ready, prev_ready, dec_valid, wb_valid, ring_out_valid known after reset, 400 clk cycles after release
+   IDLE POWER PASS idle 3.185 mW, full 34.579 mW, ratio 0.0921
+
+The respin (``make respin-signoff``) had just started its copy and
+extraction of the base when this record was written.
 
 Not run or not shown
 --------------------
 
 - The respin on r24's layout, its views, XOR, equivalence and sign-off.
-- The idle-power check on r24's layout.
 - ``make signoff`` of one commit, left alone: r24 was restarted five
   times between stages, and its ECO round 1 ran with the region check of
   2b589f2, before the centered-box confirmation. With the confirmation

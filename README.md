@@ -27,7 +27,7 @@ The base revision `rustaq_rc` is signed off on run r24's layout, which
 implements the RTL of this commit: `signoff run signoff/rustaq_rc.toml
 --record` gave SIGNOFF PASS, 28 checks passing in both modes at SS, TT
 and FF, with setup +9.1 ps at SS and hold +10.6 ps at FF, and the
-project's own checks that had finished passed (below). r24 was restarted
+project's own checks passed on that layout, idle power included (below). r24 was restarted
 between stages with later files, and its ECO round 1 ran with the region
 check of 2b589f2, so `make signoff` of this commit has not been shown to
 give r24's layout again. The metal-only respin `rustaq_rc_b` is not
@@ -261,7 +261,7 @@ this commit.
 | Decision latency | at most 31 cycles | 28 | r24 sign-off, bench `workload` |
 | Port-register clock spread | 5% of the period (47.6 ps) | 37.9 ps | r24 sign-off |
 | Clock-pin slew | 60 ps at TT | 46.0 ps | r24 sign-off |
-| Idle standard-cell power | at most 15% of full load | 9.48% (3.279 of 34.573 mW) on r16's layout; r24's own check was still running when this was written | r16 own check |
+| Idle standard-cell power | at most 15% of full load | 9.21% (3.185 of 34.579 mW) | r24 own check |
 | Static IR drop | at most 2% per rail | 1.09% VDD, 1.09% VSS, with 16 um bump pads | r24 sign-off |
 | Spare cells | 2% of cell area, 25 um reach | 2.43% (389.7 of 16,046.0 um2), worst reach 16.6 um | r24 own check |
 | Scan | 16 chains within 5% | 1,065 to 1,066 (0.1%); scan shift passes on every chain, 17,048 flip-flops | r24 own checks |
