@@ -27,7 +27,8 @@ The base revision `rustaq_rc` is signed off on run r24's layout, which
 implements the RTL of this commit: `signoff run signoff/rustaq_rc.toml
 --record` gave SIGNOFF PASS, 28 checks passing in both modes at SS, TT
 and FF, with setup +9.1 ps at SS and hold +10.6 ps at FF, and the
-project's own checks passed on that layout, idle power included (below). r24 was restarted
+project's own checks passed on that layout, idle power included
+(below). r24 was restarted
 between stages with later files, and its ECO round 1 ran with the region
 check of 2b589f2, so `make signoff` of this commit has not been shown to
 give r24's layout again. The metal-only respin `rustaq_rc_b` is not
@@ -54,9 +55,9 @@ Changes since r16's sign-off, all in r24's layout:
   from the clock port, on the late and early arrivals of the register
   that sign-off's budgets count from, case analysis fixed, no sourced
   library and no environment switch, and reads each one alone in OpenSTA
-  (`doc/integration.rst`, Constraint views). It has run on r24's routed
-  database and on a clock-tree database, not yet on a final layout
-  (`runs/own_checks.rst`).
+  (`doc/integration.rst`, Constraint views). It has run on r24's final
+  layout (base only) and earlier on its routed database and a clock-tree
+  database (`runs/own_checks.rst`).
 - The interface document and the specification state the feedback rate,
   overshoot spacing, decision latency under a backlog, back-pressure
   limits, timing figures for a host and the rules that were missing.
@@ -86,11 +87,10 @@ through detailed routing, the ECO rounds 1 to 4 of 41af937 and round 5 of
 which then covered nothing; with them removed, `signoff run
 signoff/rustaq_rc.toml -j 8 --record` on the same files gave SIGNOFF
 PASS, 28 checks passing in both modes at SS, TT and FF, and
-`runs/signoff.csv` holds its figures. Setup has +5.6 ps at SS and hold
+`runs/signoff.csv` held its figures until r24. Setup has +5.6 ps at SS and hold
 +5.2 ps at FF in both modes; the clock-pin slew is 56.8 ps at TT, the
 port-register spread 34.4 ps at SS and the IR drop 1.10 % / 1.09 %. The
-project's own checks passed on that layout. Every base layout figure in
-this README and in the targets table comes from r16, made with the files
+project's own checks passed on that layout. r16 is made with the files
 of 8fe5074, which rebuild it; the present files give another layout.
 `flow/eco_access_pins.txt` held that placement's three pins until
 2b589f2.
