@@ -74,7 +74,7 @@ timing models carry the figure for each corner. ``rst_n`` must stay low
 for at least two ``clk`` cycles.
 
 The mean clock arrival at the registers, from the port, in sign-off's
-timing of run r16's final layout:
+timing of run r24's final layout:
 
 .. list-table::
    :header-rows: 1
@@ -84,13 +84,13 @@ timing of run r16's final layout:
      - TT
      - FF
    * - ``clk``
-     - 524 ps
-     - 379 ps
-     - 297 ps
+     - 490 ps
+     - 361 ps
+     - 288 ps
    * - ``ring_clk``
-     - 554 ps
-     - 407 ps
-     - 322 ps
+     - 522 ps
+     - 385 ps
+     - 306 ps
 
 A reset of one domain leaves the other running, and the block holds its
 stream readies low until its own logic is out of reset and configured, so
@@ -182,13 +182,14 @@ port path.
 Hold across the boundary
 ------------------------
 
-The block is closed with +5.2 ps of hold slack at FF in both modes (run
-r16, worst on a scan path in the transform unit). Flat chip timing of
+The block is closed with +10.6 ps of hold slack at FF in both modes (run
+r24, worst from the input port ``dec_ready`` to the output unit's
+``dec_taken`` register; the next path, inside the block, +16.9 ps). Flat chip timing of
 ASAP7 blocks has been seen to read hold inside a block 4 to 6 ps worse
 than the block's own timing. The block leaves about that much and no
 more, so the chip must time hold through the block flat, with the
 block's netlist and SPEF, at FF in both modes, and not from the timing
-models alone. The aim for the next base build is +10 ps at FF.
+models alone.
 
 What the host must keep to
 --------------------------
@@ -201,7 +202,10 @@ What the host must keep to
   cycles.
 - Configuration changes through the ring are exact only while no block is
   in flight. A session is restarted through ``SESSION_RESTART`` only while
-  it has no block in flight.
+  it has no block in flight, and the entropy coder sends no bits beat for
+  a session whose restart is pending.
+- After a restart or a main reset, a session's first block is a
+  frame_first block.
 - Slices are whole block rows of one session.
 
 Register ring
