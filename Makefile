@@ -251,14 +251,14 @@ check-sdc-views:
 	exit $$status
 
 # Layout XOR of the respin against the base: it passes only when every difference lies on V1
-# and above
+# and above. XOR_PICTURE names a PNG of where the layers differ.
 BASE_GDS ?= $(RESULTS)/6_final.gds
 RESPIN_GDS ?= $(WORK)/results/asap7/rustaq_rc/respin/6_final.gds
 PYTHON_EXE ?= python3
 XOR_THREADS ?= 2
 layout-xor:
 	$(PYTHON_EXE) scripts/layout_xor.py $(BASE_GDS) $(RESPIN_GDS) \
-		--platform $(FLOW_HOME)/platforms/asap7 --threads $(XOR_THREADS)
+		--platform $(FLOW_HOME)/platforms/asap7 --threads $(XOR_THREADS) $(if $(XOR_PICTURE),--picture $(XOR_PICTURE))
 
 # Respin tree: the tracked files with the respin's patches (eco/rustaq_rc_b/*.patch, in name
 # order) applied, so that the base's sources stay as they are

@@ -237,8 +237,11 @@ Two things change for software:
        the main reset leaves it. On the base the bit reads 0.
 
 ``ID`` reads 0x52430001 on both steppings, so a driver tells them apart
-only by this behaviour. The respin has not passed sign-off yet,
-so its timing models are not released.
+only by this behaviour. In sign-off of run r24 the respin's worst setup
+slack is the base's (+9.1 ps at SS) and its worst hold slack +10.3 ps at
+FF (base +10.6 ps). Its sign-off is open on one item only, a count of
+new V1 cuts as changes of M1, while the layout XOR finds M1 and every
+device layer identical to the base's.
 
 Power
 -----

@@ -394,7 +394,10 @@ before r16 did not record them.
        region-check passes (11, 3, 0 new corners); round 2 stopped twice
        on single-net markers that only the region's box reports, then
        clean in two passes with the centered-box confirmation; rounds 3
-       to 5 changed nothing; SIGNOFF PASS of the base
+       to 5 changed nothing; SIGNOFF PASS of the base. Respin on its
+       final layout with d9d6ccd on 8 threads: route clean after five
+       passes (new markers 16, 6, 2, 1, 0), layout XOR pass, equivalence
+       pass, SIGNOFF OPEN on the frozen M1 item only (a ``tool:`` row)
      - +9.1 (sign-off; -29.0 at global route, -10.4 on the routed
        extraction)
      - 0.0
@@ -403,7 +406,8 @@ before r16 did not record them.
      - route 0 (passes 24,423, 2,366, 1,422, 42, 8, 8, 0)
      - 16,046.0 (sign-off)
      - 2 h 30 min to the routed database (route 1 h 44 min), ECO round 1
-       42 min, round 2 about 18 min, sign-off 15 min
+       42 min, round 2 about 18 min, sign-off 15 min; respin 2 h 21 min
+       to its routed database, 55 min more through sign-off
      - 33.8 GB (detailed route)
      - r24_rate_fixes.rst
    * - r25

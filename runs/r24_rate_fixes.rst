@@ -325,13 +325,90 @@ SLVT (0%), the four-state reset run and idle power:
    XCHECK PASS: pix_ready, prev_ready, dec_valid, wb_valid, ring_out_valid known after reset, 400 clk cycles after release
    IDLE POWER PASS idle 3.185 mW, full 34.579 mW, ratio 0.0921
 
-The respin (``make respin-signoff``) had just started its copy and
-extraction of the base when this record was written.
+Respin on the final layout
+--------------------------
+
+``make respin-signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` then ran in the
+same clone with the files of d9d6ccd (the flow of be1b644), beside the
+first stages of another run. It copied and extracted the final
+database, made both changes from 14 spare cells and routed the changed
+nets in passes, each pass after the first also routing the held nets
+that the region check's new markers named:
+
+.. code-block:: text
+
+   Pass 1: markers before 194, after 16, new 16, gone 194
+   Pass 2: markers before 204, after 6, new 6, gone 204
+   Pass 3: markers before 204, after 2, new 2, gone 204
+   Pass 4: markers before 204, after 1, new 1, gone 204
+   Pass 5: markers before 204, after 0, new 0, gone 204
+
+Every route had 0 router violations, and 562 pins of the changed nets
+kept their base VIA12. The other 34 pins had none in the base (the spare
+cells' outputs among them) and got a new one each. The last pass routed 55 nets (32 changed, 23 held).
+Each route peaked at 14.4 to 15.4 GB on 8 threads, and the five passes
+took 2 h 21 min with the extraction. The route's own timing on its
+extraction:
+
+.. code-block:: text
+
+   Respin: setup WNS 9.1 ps at slow (TNS 0.0 ps) at u_palette.entry[1][2]$_DFFE_PP_/D, hold WNS 11.6 ps at fast at u_output.dec_taken$_SDFF_PN0_/D
+   Mode select after the change: worst setup slack 120.0 ps at slow, 120.0 ps through the new gates (base 272.4 ps)
+   Flag flip-flop in the chain from scan_in[12] to scan_out[12], position 97 of 1066; SI from hold24037
+
+The final report, GDS and views followed (each SDC view read alone:
+four passes), then the layout XOR and sign-off:
+
+.. code-block:: text
+
+   41 layers compared, 12 differ, 135.9 s
+   LAYOUT XOR PASS: every difference lies on V1 and above
+   FAIL  frozen       7 of 8 items passed, 269 s
+           fail layer/M1: 27 changes: _000595_ (VIA12 new at 185.139 102.717), _001293_ (VIA12 new at 174.501 138.663), ...
+   PASS  equiv        6 of 6 items passed, 411 s
+   SIGNOFF FAIL rustaq_rc_b (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +9.1 ps at SS, hold +10.3 ps at FF in
+both modes, clock-pin slew 46.0 ps, port-register spread 38.0 ps, IR
+drop 1.09%, DRC 0, routing with no marker, no cell added, removed,
+resized or moved, 55 nets routed again, and the equivalence of the
+layout's netlist to the patched RTL's synthesis with no undecided
+point. The own checks passed as on the base (82 floorplan and
+placement checks, scan shift on 16 chains, the reset run, idle power
+9.21%).
+
+The frozen item fails by the check's own count: a via whose bottom layer
+is M1 counts as a change of M1. The final DEF has exactly the 34 new
+VIA12 places above, none removed and no M1 wire, and the GDS XOR finds
+M1 identical, since each new via's M1 enclosure lies on its pin. A spare
+cell's output has no VIA12 in the base, so no respin that uses one can
+pass this item, while the specification lets the respin differ on V1
+and above. The item is listed in ``signoff/pending`` as a fault of the
+command (4243e46), and the XOR stands in for it. Sign-off was then run
+again with that list (``signoff run signoff/rustaq_rc_b.toml -j 8
+--record``), with the same figures:
+
+.. code-block:: text
+
+   OPEN  frozen       7 of 8 items passed, 355 s
+   SIGNOFF OPEN rustaq_rc_b (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+``runs/r24_respin_xor.png`` shows where the layers differ (drawn by
+``make layout-xor XOR_PICTURE=...``, each difference grown by 0.5 um so
+that a single cut shows). The wires changed lie around the spare groups
+used, at (165, 65), (186, 84), (185, 120) and (185, 138) um, and between
+them, with a few rerouted scan nets running west to x = 100 um. Each
+metal shares its color with the via layer above it: M2 and V2 red, M3
+and V3 blue, M4 and V4 green, M5 and V5 orange, M6 and V6 purple, M7
+teal, and V1 grey.
+
+.. image:: r24_respin_xor.png
 
 Not run or not shown
 --------------------
 
-- The respin on r24's layout, its views, XOR, equivalence and sign-off.
+- The respin's mode select keeps 120.0 ps of setup against 272.4 ps
+  before the change; the path through the new gates was not traced.
 - ``make signoff`` of one commit, left alone: r24 was restarted five
   times between stages, and its ECO round 1 ran with the region check of
   2b589f2, before the centered-box confirmation. With the confirmation

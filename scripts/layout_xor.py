@@ -68,6 +68,7 @@ parser.add_argument("respin")
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
 parser.add_argument("--threads", type=int, default=2)
 parser.add_argument("--tile", type=float, default=40.0, help="tile edge in um")
+parser.add_argument("--picture", help="PNG of where the layers differ, inside the die outline")
 arguments = parser.parse_args()
 
 started = time.time()
@@ -106,6 +107,7 @@ print(f"polygon XOR of {len(layers)} layers on {arguments.threads} threads with 
 # Compare and judge each layer
 failed = False
 differing = 0
+differences = {}
 for key, base_index, respin_index in layers:
     difference = results[key].merged()
     base_texts = texts_of(base, base_top, base_index)
@@ -120,6 +122,7 @@ for key, base_index, respin_index in layers:
     if difference.is_empty() and text_changes == 0:
         continue
     differing += 1
+    differences[name or label] = difference
     allowed = name is not None and METAL_ONLY.fullmatch(name.upper())
     verdict = "differs (allowed)" if allowed else "FAIL"
     print(f"{verdict} {label}: XOR polygons {difference.count()} ({difference.area() * base.dbu ** 2:.4f} um2), "
@@ -131,6 +134,43 @@ for key, base_index, respin_index in layers:
         failed = True
 
 print(f"{len(layers)} layers compared, {differing} differ, {time.time() - started:.1f} s")
+
+# Picture: each difference grown to half a micron a side, so that a single cut shows
+if arguments.picture:
+    import klayout.lay as lay
+
+    picture = db.Layout()
+    picture.dbu = base.dbu
+    cell = picture.create_cell("xor")
+    grow = int(0.5 / base.dbu)
+    outline = picture.layer(1, 0)
+    cell.shapes(outline).insert(db.Region(base_top.bbox()) - db.Region(base_top.bbox()).sized(-int(0.3 / base.dbu)))
+    colors = [0xD02020, 0x2060D0, 0x20A040, 0xD08000, 0x8030B0, 0x109090, 0x606060]
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.show_layout(picture, True)
+    node = lay.LayerPropertiesNode()
+    node.source = "1/0@1"
+    node.fill_color = node.frame_color = 0x000000
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+    for number, (name, difference) in enumerate(sorted(differences.items())):
+        layer = picture.layer(10 + number, 0)
+        cell.shapes(layer).insert(difference.sized(grow).merged())
+        node = lay.LayerPropertiesNode()
+        node.source = f"{10 + number}/0@1"
+        node.name = name
+        node.fill_color = node.frame_color = colors[number % len(colors)]
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+        print(f"picture: {name} in {colors[number % len(colors)]:06X}")
+    view.select_cell(cell.cell_index(), index)
+    view.max_hier()
+    die = base_top.dbbox()
+    view.zoom_box(die)
+    view.save_image(arguments.picture, 900, int(900 * die.height() / die.width()))
+    print(f"picture: {arguments.picture}")
 if failed:
     print("LAYOUT XOR FAIL: a difference lies below V1 or on a layer outside the map")
     sys.exit(1)
