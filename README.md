@@ -57,6 +57,10 @@ follows a row-end write of the same entry takes that write's value. The
 bench's `feedback_burst` run carries the first case at `NUM_QP` = 3, `make
 bench-num-qp6` at `NUM_QP` = 6, and `row_end` carries the second.
 
+The RTL was frozen at b5c4a7d with `rtl/` as of 6ecf333. Since then each
+RTL change gives its reason (a report, a review or a failing test) in its
+commit message.
+
 Targets and results
 -------------------
 
@@ -111,7 +115,7 @@ KLayout, Verilator 5, Icarus Verilog and Python 3 with pytest.
 | `make route` | global and detailed routing with fill cells |
 | `make eco` | the timing and clock ECO on the routed database in four rounds, each on the routed result of the one before: extraction in a process of its own (`flow/extract.tcl`, with the platform's via resistance), then `flow/eco.tcl`, which judges every edit on that extraction: port budgets moved to the judging corner's mean arrival, register clock pins over the slew bar onto buffers of their own (not in rounds 3 and 4, and never port registers), setup by sizing, hold in `func` and in `shift` (scan inputs and clock crossings included), then legalization with unchanged cells locked, incremental global and detailed routing of the changed nets, fillers; then a fifth round, `flow/eco_port_slew.tcl`, which puts port registers over the slew bar onto a buffer halfway along their wire where that keeps them within 40 ps of the mean, repairs hold in the same way, puts a delay cell in front of the driver of any endpoint that the hold repair leaves under its margin, and routes. Rounds 2 to 4 take their input as it is when the round before routed nothing, and each routed round's region check (`flow/eco_drc.tcl`) runs up to five passes, each followed by a route of the last pass's nets with the held nets that its new markers name; `ECO_DRY_RUN=1` stops before detailed routing, `ECO_SCRIPT=flow/eco_supplies.tcl` only connects the supplies |
 | `make final`, `make views` | final report and GDS, then the hand-off views in `build/rustaq_rc/views/base` (GDS, LEF, Liberty at SS and FF, netlist, SPEF for each corner, SDC for each mode and corner, each read alone in OpenSTA, spare-cell map); `FLOW_VARIANT=respin` writes the respin's in `build/rustaq_rc/views/respin` |
-| `make layout-xor` | XOR of the respin's GDS against the base's (`BASE_GDS`, `RESPIN_GDS`) layer by layer, which passes only when every difference lies on V1 and above |
+| `make layout-xor` | XOR of the respin's GDS against the base's (`BASE_GDS`, `RESPIN_GDS`) layer by layer, which passes only when every difference lies on V1 and above; `XOR_PICTURE` names a PNG of where they differ |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/rustaq_rc.toml` and the project's own checks (`make own-checks`: floorplan, scan, spare and SLVT targets on the final layout, scan shift, four-state reset run, idle power), then `make respin-signoff`: the respin on the base's final layout, its final report, GDS and views, the patched RTL's synthesis, the layout XOR, `signoff run signoff/rustaq_rc_b.toml` and the same own checks on the respin's layout; `SIGNOFF_ARGS=--record` renews both revisions' rows of `runs/signoff.csv` |
 | `make respin`, `make respin-final` | the metal-only respin rustaq_rc_b as `FLOW_VARIANT=respin`: the base's final database (`BASE_RESULTS`) copied and extracted, both late changes from spare cells and tie nets only with the cells, clock leaf, scan chains and V1 enclosures checked, the changed nets routed again on access points clear of other nets' metal (`flow/respin.py`), the route checked around them against the base in processes of their own, with further passes (up to `RESPIN_DRC_PASSES`, 5) that also route the held nets which new markers name, and a stop where any remain after the last, then the final report and GDS; `make respin-dry-run` stops after the global route and times the change on estimates; `make respin-synth` synthesizes the patched tree for equivalence |
 | `make cases` | rewrites `tests/cases` from the reference model |
@@ -122,11 +126,11 @@ on 12 threads (`NUM_CORES`), pinned because a run repeats exactly only at
 one thread count. On a 15-core machine with 47 GB, r24 reached the routed
 database in 2 h 30 min (detailed routing 1 h 44 min at a peak of
 33.8 GB), its ECO rounds took about 1 h 10 min, and the final report,
-views, sign-off and own checks about 40 minutes. The respin on 8 threads took 2 h 21
-min to its routed database (five route passes, the router at up to
-15.4 GB, beside another run) and 55 minutes more through sign-off and the
-own checks. Nothing else should share the machine with the base's
-detailed route.
+views, sign-off and own checks about 40 minutes. The respin on 8 threads
+took 2 h 21 min to its routed database (five route passes, the router at
+up to 15.4 GB, beside another run) and 55 minutes more through sign-off
+and the own checks. Nothing else should share the machine with the
+base's detailed route.
 
 `flow/eco_supplies.tcl` (`make eco ECO_SCRIPT=flow/eco_supplies.tcl`)
 connects the fillers' supplies of a routed database and is outside the
