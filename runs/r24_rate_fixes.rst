@@ -356,6 +356,13 @@ extraction:
    Mode select after the change: worst setup slack 120.0 ps at slow, 120.0 ps through the new gates (base 272.4 ps)
    Flag flip-flop in the chain from scan_in[12] to scan_out[12], position 97 of 1066; SI from hold24037
 
+The mode select loses 152 ps to the change. Its worst path
+(``respin.rpt``) starts at ``u_mode.choice_carried[51]``, whose QN now
+also drives the wire to the spare group at (165, 65) um: 17.5 fF, a
+276 ps slew and 199.7 ps of clock-to-output. Three spare gates (OAI21,
+NOR2, AOI21) then add 131 ps before the OR3 that the base path enters
+directly.
+
 The final report, GDS and views followed (each SDC view read alone:
 four passes), then the layout XOR and sign-off:
 
@@ -407,8 +414,6 @@ teal, and V1 grey.
 Not run or not shown
 --------------------
 
-- The respin's mode select keeps 120.0 ps of setup against 272.4 ps
-  before the change; the path through the new gates was not traced.
 - ``make signoff`` of one commit, left alone: r24 was restarted five
   times between stages, and its ECO round 1 ran with the region check of
   2b589f2, before the centered-box confirmation. With the confirmation

@@ -91,7 +91,7 @@ on 12 and 8 jobs. `runs/signoff.csv` holds both runs' recorded figures.
 | Layout XOR against the base | differences on V1 and above only | | pass: M1 and device layers identical |
 | Frozen layers (sign-off) | ports, placement, base layers, pins, clock tree and M1 unchanged | | all unchanged but M1, where 27 new VIA12 count as changes (pending, `tool:`) |
 | Equivalence to the patched RTL | proved | | pass, no undecided point |
-| Mode select setup at SS | no negative slack | +272.4 ps, on the respin route's extraction | +120.0 ps, through the new gates (path not traced) |
+| Mode select setup at SS | no negative slack | +272.4 ps, on the respin route's extraction | +120.0 ps, through the new gates: the long wire from the mode register to the spare group and three spare gates |
 
 The mutant survivors are argued in `tb/README.rst`: survivor 8, an
 activity clamp that cannot be reached, and control survivor 106
