@@ -356,12 +356,13 @@ extraction:
    Mode select after the change: worst setup slack 120.0 ps at slow, 120.0 ps through the new gates (base 272.4 ps)
    Flag flip-flop in the chain from scan_in[12] to scan_out[12], position 97 of 1066; SI from hold24037
 
-The mode select loses 152 ps to the change. Its worst path
-(``respin.rpt``) starts at ``u_mode.choice_carried[51]``, whose QN now
-also drives the wire to the spare group at (165, 65) um: 17.5 fF, a
-276 ps slew and 199.7 ps of clock-to-output. Three spare gates (OAI21,
-NOR2, AOI21) then add 131 ps before the OR3 that the base path enters
-directly.
+The mode select loses 152 ps to the change (``respin.rpt``). Before it,
+the worst path starts at ``u_mode.palette_less`` (151.5 ps from clock to
+QN at 11.1 fF) and enters the OR3 ``_109238_`` directly. After it, the
+worst path starts at ``u_mode.choice_carried[51]``, whose QN also drives
+the wire to the spare group at (165, 65) um (199.7 ps at 17.5 fF, a
+276 ps slew), and passes three spare gates (OAI21, NOR2, AOI21, 131 ps)
+before that OR3. The rest of the path is the same.
 
 The final report, GDS and views followed (each SDC view read alone:
 four passes), then the layout XOR and sign-off:
