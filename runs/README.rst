@@ -427,3 +427,21 @@ before r16 did not record them.
      - 1 h 40 min for five passes (route 4 min 13 s to 5 min 24 s)
      - 15.0 GB (router)
      - r25_respin_route.rst
+   * - r26
+     - d9d6ccd, 12 threads, left alone (its detailed route paused three
+       times for memory)
+     - ``make signoff`` of one commit from an empty build folder: every
+       database to ``5_route.odb`` byte for byte as r24's; ECO round 1
+       clean after three region-check passes (10, 3, 0 new), round 2
+       after two (1, 0); SIGNOFF PASS of the base and own checks pass;
+       respin stopped by the end of the session
+     - +9.1 (sign-off)
+     - 0.0
+     - +10.6 ps at FF in both modes (sign-off)
+     - 0
+     - route 0 (as r24)
+     - 16,046.0 (sign-off)
+     - 3 h 8 min to the routed database (route 2 h 21 min, paused and
+       beside r24's respin), ECO 1 h 30 min, sign-off 17 min
+     - 33.0 GB (detailed route)
+     - r26_single_commit.rst

@@ -415,10 +415,11 @@ teal, and V1 grey.
 Not run or not shown
 --------------------
 
-- ``make signoff`` of one commit, left alone: r24 was restarted five
-  times between stages, and its ECO round 1 ran with the region check of
-  2b589f2, before the centered-box confirmation. With the confirmation
-  that round might route fewer nets, so this commit's ``make signoff``
-  has not been shown to give r24's layout.
+- r24 was restarted five times between stages, and its ECO round 1 ran
+  with the region check of 2b589f2, before the centered-box confirmation.
+  r26, ``make signoff`` of d9d6ccd left alone, rebuilt r24's routed
+  database byte for byte, but its round 1 routed differently, so no
+  single commit rebuilds r24's final layout. r26's own base passed
+  sign-off with r24's figures (``r26_single_commit.rst``).
 - The region check's input side keeps the box-dependent markers, which
   then count as gone; nothing relies on that count.

@@ -44,10 +44,14 @@ layout implements the RTL of this commit.
   later flow files (fc119ef, 2b589f2, 0747a9a, be1b644); its ECO round 1
   ran with the region check of 2b589f2, and the respin ran with the files
   of d9d6ccd, whose flow is this commit's.
-  A left-alone `make signoff` of d9d6ccd from an empty `build/` (run
-  r26) was started for that; its ECO round 1 routes differently from
-  r24's, so it gives another layout, and it had not finished at this
-  commit.
+  Run r26 (`runs/r26_single_commit.rst`), `make signoff` of d9d6ccd
+  from an empty `build/`, left alone, rebuilt every database up to the
+  routed one byte for byte as r24's. Its ECO round 1 routed differently,
+  with the region check of this commit, and its base gave SIGNOFF PASS
+  with r24's figures (wire length 611,349.6 against 611,349.4 um) and
+  passed the own checks. Its respin was stopped by the end of the
+  session before its route ended, so the respin has been built and
+  judged only on r24's layout.
 - Release 1.0 has not been declared.
 
 The rate-control faults mended since the earlier signed-off layout (r16)
